@@ -2,7 +2,7 @@
 
 BUILD := build/lsu
 LOGS := $(BUILD)/logs
-THREADS ?= 4
+THREADS ?= 8
 DIR_WAYS ?= 8
 BUILD_DIR := $(BUILD)
 export THREADS DIR_WAYS BUILD_DIR
