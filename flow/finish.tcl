@@ -91,5 +91,12 @@ report_cell_usage -file $report_dir/final_cells.rpt
 progress [exec head -3 $report_dir/final.rpt | tail -2]
 
 # Draw the layout
-gui::show "save_image -width 1000 $report_dir/final.png" false
+# The picture is drawn off screen, with the supply mesh hidden so that the routing shows.
+set ::env(QT_QPA_PLATFORM) offscreen
+set view {}
+lappend view {gui::set_display_controls "Nets/Power" visible false}
+lappend view {gui::set_display_controls "Nets/Ground" visible false}
+lappend view {gui::set_display_controls "Misc/Scale bar" visible true}
+lappend view "save_image -width 1000 $report_dir/final.png"
+gui::show [join $view "; "] false
 progress "drew $report_dir/final.png"

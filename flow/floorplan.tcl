@@ -150,6 +150,10 @@ proc place_pipe_macro {inst pipe x offset orient} {
 # west column is flipped so that both columns have their pins on the channel between them. The
 # directory register files form a row on the centre side of the TLB group, in face-to-face pairs.
 set channel 10.0
+# Rows of macros stand a gap apart. The lowest pin of an SRAM lies within 50 nm of its edge, so that
+# against a neighbour's M4 obstruction the pin itself breaks the M4 spacing rule, which no route mends.
+# The gap is inside the macro halo, so it holds no rows.
+set macro_gap 0.96
 set channels {}
 set pipe_patterns {u_pipe0.* u_pipe1.*}
 foreach pipe {0 1} {
@@ -166,17 +170,17 @@ foreach pipe {0 1} {
   set ram_height [microns [[[lindex $tag_rams 0] getMaster] getHeight]]
   set east_x [expr {$core_right - $ram_width}]
   set west_x [expr {$east_x - $channel - $ram_width}]
-  foreach rams [list $tag_rams $data_rams] offset [list 0 $ram_height] {
+  foreach rams [list $tag_rams $data_rams] offset [list 0 [expr {$ram_height + $macro_gap}]] {
     place_pipe_macro [lindex $rams 0] $pipe $west_x $offset MY
     place_pipe_macro [lindex $rams 1] $pipe $east_x $offset R0
   }
   lappend channels [concat $tag_rams $data_rams]
 
   # Pair the register files from the east, pins towards each pair's channel
-  # The row abuts the TLB group. A strip of rows between the two would be too short for the supply grid
-  # to reach across, and the centre band keeps the room instead.
+  # The row stands one macro gap from the TLB group. A strip of rows between the two would be too short
+  # for the supply grid to reach across, and the centre band keeps the room instead.
   set file_width [microns [[[lindex $directory_files 0] getMaster] getWidth]]
-  set offset [expr {2 * $ram_height}]
+  set offset [expr {2 * $ram_height + 2 * $macro_gap}]
   set right $core_right
   set remaining [lreverse $directory_files]
   while {[llength $remaining] >= 2} {
