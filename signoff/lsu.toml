@@ -2,10 +2,14 @@ include = "signoff/lsu.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder, which a trial run of another layout sets with -D build=FOLDER
+[vars]
+build = "build/lsu"
+
 [files]
-synth = "build/lsu/1_synth.v"
-odb = "build/lsu/6_final.odb"
-gds = "build/lsu/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # SRAM macros
 [[macro]]
