@@ -363,11 +363,12 @@ foreach half {north south} {
 detailed_placement
 progress "trunk placed, north tap at [format %.1f,%.1f {*}[dict get $taps north]], south tap at [format %.1f,%.1f {*}[dict get $taps south]]"
 
-# Give the trunk a double-width rule on M6 and M7
-# The trunk and tap nets run long on M6 and M7, where double width halves their resistance and double
-# spacing keeps the coupling off. The layers below keep their default width, because wide wires in
-# the via stacks down to the pins break the rectangle-only rule of M4 and M5.
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# Give the trunk a triple-width rule on M6 and M7
+# The trunk and tap nets run long on M6 and M7, where triple width cuts their resistance to a third and
+# double spacing keeps the coupling off. The width is an odd multiple of the minimum, because the DRC
+# deck bars even multiples on M6 and M7 (M6.W.3, M7.W.3). The layers below keep their default width,
+# because wide wires in the via stacks down to the pins break the rectangle-only rule of M4 and M5.
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net [$block getNets] {
   if {[regexp {^clock_(root|trunk_\d+|north_\d+|south_\d+)$} [$net getName]]} {

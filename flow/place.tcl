@@ -159,6 +159,9 @@ foreach pipe {0 1} {
 puts "place: repair"
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Every port gets its own buffer, so that the block's edge timing does not hang on the logic behind it.
+# The clock ports feed the tree's root buffers instead.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -50,6 +50,12 @@ setattr -set register_output 1 {t:$*dff*} {%co:+[Q]} w:* %i
 # Keep the clock gates of the RTL
 setattr -set keep 1 t:ICGx2_ASAP7_75t_L
 
+# Map memories word by word, as the RTL writes them
+# Left to the default, the memory passes join pairs of words of the replay queue into double-width
+# words, and its flip-flops then carry names that the RTL does not have.
+flatten
+memory -nowiden -nosat
+
 # Synthesize flat, keeping the state encodings of the RTL
 synth -top erromango_lsu -flatten -nofsm -noabc
 opt_clean -purge
