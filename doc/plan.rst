@@ -259,7 +259,11 @@ east edge.
   the LEF, so the west column is flipped (MY) and the east column is
   unflipped (R0), and all pins face a 10 um channel between the columns. The
   TLB checks and tag compares are placed in that channel. The group is
-  2 x 16.72 + 10 = 43.44 um wide and 2 x 21.6 = 43.2 um tall.
+  2 x 16.72 + 10 = 43.44 um wide and 2 x 21.6 + 0.96 = 44.16 um tall. Its
+  two rows stand 0.96 um apart, and the directory row stands as far from it,
+  because the lowest pin of each SRAM lies within 50 nm of its edge and
+  breaks the M4 spacing rule against an abutting macro's obstruction (first
+  routed layout, six such violations). The gaps lie inside the macro halo.
 - The four directory register files form a row between the TLB group and the
   centre line, in two face-to-face pairs (MY then R0) with a 10 um channel in
   each pair for the directory checks, the compares and the register files'
@@ -277,7 +281,7 @@ east edge.
 - The fill, error and register-port logic sits along the south edge.
 
 In pipe 1 the mirror turns R0 into MX and MY into R180. The macros take
-71.2 um of height in each 92 um half, and with the spacing and halos the
+73.1 um of height in each 92 um half (71.2 um of macros and two 0.96 um gaps), and with the spacing and halos the
 macro block is about 80 um tall (estimate). That leaves about 12 um on each
 side of the centre line for the registers and rotators of the band
 (estimate).

@@ -80,3 +80,13 @@ hold repair and is not a target at that stage.
      - 144 after the ninth pass
      - 41,487 and 3,581 taps
      - n/a
+   * - First routed layout (trial, with a trial sign-off run)
+     - a6a369c
+     - detailed route, finish and GDS
+     - +13.3 (extracted)
+     - 0
+     - +3.0 at FF (extracted)
+     - 0
+     - 6 M4 spacing (router); 8 width markers (deck, sampled)
+     - 41,737 and 3,581 taps
+     - 6,774
