@@ -389,8 +389,54 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Follow a net through the buffers that drive nothing else
+# Placement buffers every port, so a chain's scan_in reaches its first SI pin through a buffer. The walk
+# stops at a net with a port or an SI pin, or with more than one load.
+proc follow_buffers {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    if {$depth > 0 && [llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $net
+        }
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Tell whether a net reaches a port through buffers alone
+proc reaches_port {net port_name depth} {
+  if {$net eq "NULL" || $depth > 16} {
+    return 0
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getName] eq $port_name} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[reaches_port [[[$iterm getInst] findITerm Y] getNet] $port_name [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Check the scan chains
-# Each chain runs from scan_in through the SI pins and QN outputs of its flops to scan_out.
+# Each chain runs from scan_in through the SI pins and QN outputs of its flops to scan_out, through
+# buffers at either end.
 set unstitched 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops 0
@@ -413,7 +459,7 @@ if {$unstitched > 0} {
   set lengths {}
   set domains {}
   for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [follow_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
     set length 0
     set clocks {}
     set visited [dict create]
@@ -432,24 +478,7 @@ if {$unstitched > 0} {
       lappend clocks [clock_port [$next_flop findITerm CLK]]
       set net [[$next_flop findITerm QN] getNet]
     }
-    set ends 0
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        set out [[$iterm getInst] findITerm Y]
-        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-          foreach port [[$out getNet] getBTerms] {
-            if {[$port getName] eq "scan_out\[$chain\]"} {
-              set ends 1
-            }
-          }
-        }
-      }
-      foreach port [$net getBTerms] {
-        if {[$port getName] eq "scan_out\[$chain\]"} {
-          set ends 1
-        }
-      }
-    }
+    set ends [reaches_port $net "scan_out\[$chain\]" 0]
     set clocks [lsort -unique $clocks]
     lappend lengths $length
     lappend domains $clocks
