@@ -395,6 +395,40 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list $tree_cells -root
   -repair_clock_nets -apply_ndr none
 progress "leaf trees built"
 
+# Move each clock gate to the root of its leaf tree
+# The tree builder puts a gate's root buffer near its flip-flops, which can stand 30 um from where the
+# gate was legalized. A gate's output is weak (16 fF took 108 ps of slew at SS in the trial layout), so
+# the gate goes beside that buffer, and the strong group buffer or tap drives the longer wire to it.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  lassign [iterm_location [$root findITerm A]] x y
+  lassign [iterm_location [$inst findITerm GCLK]] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > 4.0} {
+    lassign [clear_of_macros $x $y] x y
+    $inst setLocation [dbu $x] [dbu $y]
+    incr moved_gates
+  }
+}
+detailed_placement
+progress "$moved_gates clock gates moved to the roots of their leaf trees"
+
 # Find the sinks below a pin
 # The walk passes buffers, inverters and clock gates, and stops at every other cell.
 proc tree_cell {inst} {
