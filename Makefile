@@ -161,6 +161,7 @@ ci:
 	exit $$failed
 
 # Whole flow to GDS, the sign-off command and the project's own checks on the final layout, then the ECO level
+# Both sign-off runs record their figures in runs/signoff.csv, which is committed after a whole run.
 signoff: gds
 	@failed=0; \
 	for target in check-clock check-scan check-vt check-reset check-floorplan faults; do \
@@ -168,9 +169,9 @@ signoff: gds
 	  else echo "signoff: $$target failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff: signoff run, log $(LOGS)/signoff.log"; \
-	signoff run signoff/lsu.toml -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
+	signoff run signoff/lsu.toml -j $(THREADS) --record > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
 	tail -n 60 $(LOGS)/signoff.log; \
-	if $(MAKE) --no-print-directory eco eco-bench eco-signoff; then echo "signoff: lsu_eco passed"; \
+	if ECO_RECORD=--record $(MAKE) --no-print-directory eco eco-bench eco-signoff; then echo "signoff: lsu_eco passed"; \
 	else echo "signoff: lsu_eco failed"; failed=$$((failed + 1)); fi; \
 	exit $$failed
 

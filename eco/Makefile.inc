@@ -83,8 +83,10 @@ eco: eco-compare
 	@echo "eco: the ECO netlist equals the patched netlist, register by register"
 
 # Sign off the ECO database that make eco built
+# ECO_RECORD=--record writes the figures to runs/signoff.csv, as make signoff does.
+ECO_RECORD ?=
 eco-signoff:
 	@echo "eco-signoff: running, log $(ECO_LOGS)/signoff.log"
 	@mkdir -p $(ECO_LOGS)
-	@signoff run signoff/lsu_eco.toml -j $(THREADS) > $(ECO_LOGS)/signoff.log 2>&1; \
+	@signoff run signoff/lsu_eco.toml -j $(THREADS) $(ECO_RECORD) > $(ECO_LOGS)/signoff.log 2>&1; \
 	status=$$?; tail -n 40 $(ECO_LOGS)/signoff.log; exit $$status
