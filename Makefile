@@ -119,9 +119,14 @@ check-scan: place
 	@bash scripts/scan_shift_sim.sh > $(LOGS)/check_scan.log 2>&1; \
 	status=$$?; tail -n 20 $(LOGS)/check_scan.log; exit $$status
 
-# SLVT share of the newest stage
+# SLVT share of CHECK_DB, or else of the newest stage
 check-vt: place
-	@database=$$(ls $(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb 2>/dev/null | head -n 1); \
+	@database=$${CHECK_DB:-}; \
+	if [ -z "$$database" ]; then \
+	  for stage in 6_final 5_route 4_cts 3_place; do \
+	    if [ -f $(BUILD)/$$stage.odb ]; then database=$(BUILD)/$$stage.odb; break; fi; \
+	  done; \
+	fi; \
 	echo "check-vt: $$database"; \
 	CHECK_DB=$$database $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/check_vt.log 2>&1; \
 	status=$$?; grep "^check_vt:" $(LOGS)/check_vt.log; exit $$status
@@ -133,6 +138,9 @@ faults: synth place
 	bash scripts/reset_x_sim.sh --no-reset $(BUILD)/1_synth.v > $(LOGS)/fault_reset.log 2>&1 || failed=1; \
 	echo "faults: scan shift with one chain link cut"; \
 	bash scripts/scan_shift_sim.sh --cut-link > $(LOGS)/fault_scan.log 2>&1 || failed=1; \
+	echo "faults: floorplan check with one scan input on the buffered scan enable"; \
+	if CHECK_DB=$(BUILD)/3_place.odb PLANT_SCAN_FAULT=unstitched $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/fault_floorplan.log 2>&1 || \
+	  ! grep -q "^check_floorplan: FAIL chains: 1 of .* scan flops still have SI on scan_en" $(LOGS)/fault_floorplan.log; then failed=1; fi; \
 	echo "faults: SLVT share against a limit below zero"; \
 	if CHECK_DB=$(BUILD)/3_place.odb SLVT_LIMIT_PCT=-1 $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/fault_vt.log 2>&1; then failed=1; fi; \
 	echo "faults: protocol models with planted rule faults"; \

@@ -389,61 +389,83 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Follow a net through the buffers that drive nothing else
-# Placement buffers every port, so a chain's scan_in reaches its first SI pin through a buffer. The walk
-# stops at a net with a port or an SI pin, or with more than one load.
-proc follow_buffers {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
-    if {$depth > 0 && [llength [$net getBTerms]] > 0} {
-      return $net
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $net
-        }
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-  }
-  return $net
+# Walk a net forward through buffers
+# Placement buffers every port, and hold repair after the clock tree puts buffers and delay cells (BUF*,
+# HB*) between a flop's QN and the next SI, often on a branch beside the functional loads. The walk
+# visits every net reached through such cells, up to 16 deep, and returns the SI pins and the ports it
+# finds there. Inverters end it, since they would flip the chain's data.
+proc buffer_cell {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Tell whether a net reaches a port through buffers alone
-proc reaches_port {net port_name depth} {
-  if {$net eq "NULL" || $depth > 16} {
-    return 0
-  }
-  foreach port [$net getBTerms] {
-    if {[$port getName] eq $port_name} {
-      return 1
+proc walk_buffers {net} {
+  set si_pins {}
+  set ports {}
+  set nets {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] current depth
+    set queue [lrange $queue 1 end]
+    if {$current eq "NULL" || [dict exists $seen [$current getId]]} {
+      continue
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      if {[reaches_port [[[$iterm getInst] findITerm Y] getNet] $port_name [expr {$depth + 1}]]} {
-        return 1
+    dict set seen [$current getId] 1
+    lappend nets $current
+    foreach port [$current getBTerms] {
+      lappend ports [$port getName]
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend si_pins $iterm
+      } elseif {[buffer_cell [$iterm getInst]] && $depth < 16} {
+        lappend queue [list [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
       }
     }
   }
-  return 0
+  return [list $si_pins $ports $nets]
+}
+
+# Plant a scan fault in memory when asked
+# PLANT_SCAN_FAULT=unstitched puts one flop's SI on the buffered scan enable, as an unstitched flop
+# stands after placement has buffered the ports. The check must then fail on its chains item.
+if {[info exists ::env(PLANT_SCAN_FAULT)]} {
+  if {$::env(PLANT_SCAN_FAULT) ne "unstitched"} {
+    puts "check_floorplan: ERROR unknown PLANT_SCAN_FAULT $::env(PLANT_SCAN_FAULT)"
+    exit 2
+  }
+  set planted 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set si [$inst findITerm SI]
+      set se_net [[$inst findITerm SE] getNet]
+      $si disconnect
+      $si connect $se_net
+      puts "check_floorplan: planted fault: SI of [$inst getName] on [$se_net getName]"
+      set planted 1
+      break
+    }
+  }
+  if {!$planted} {
+    puts "check_floorplan: ERROR no scan flop to plant the fault on"
+    exit 2
+  }
 }
 
 # Check the scan chains
 # Each chain runs from scan_in through the SI pins and QN outputs of its flops to scan_out, through
 # buffers at either end.
 set unstitched 0
-set scan_enable [[$block findBTerm scan_en] getNet]
+# An unstitched flop has SI on scan_en or on a buffered copy of it.
+set scan_enable_nets [lindex [walk_buffers [[$block findBTerm scan_en] getNet]] 2]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
-    if {[[$inst findITerm SI] getNet] eq $scan_enable} {
+    if {[[$inst findITerm SI] getNet] in $scan_enable_nets} {
       incr unstitched
     }
   }
@@ -459,26 +481,26 @@ if {$unstitched > 0} {
   set lengths {}
   set domains {}
   for {set chain 0} {$chain < 16} {incr chain} {
-    set net [follow_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    # Each link must reach exactly one SI pin, and the last flop must reach scan_out and nothing else.
+    lassign [walk_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]] si_pins ports
     set length 0
     set clocks {}
     set visited [dict create]
-    while {$net ne "NULL"} {
-      set next_flop ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next_flop [$iterm getInst]
-        }
-      }
-      if {$next_flop eq "" || [dict exists $visited [$next_flop getId]]} {
+    set forks 0
+    while {[llength $si_pins] == 1} {
+      set next_flop [[lindex $si_pins 0] getInst]
+      if {[dict exists $visited [$next_flop getId]]} {
         break
       }
       dict set visited [$next_flop getId] 1
       incr length
       lappend clocks [clock_port [$next_flop findITerm CLK]]
-      set net [[$next_flop findITerm QN] getNet]
+      lassign [walk_buffers [[$next_flop findITerm QN] getNet]] si_pins ports
     }
-    set ends [reaches_port $net "scan_out\[$chain\]" 0]
+    if {[llength $si_pins] > 1} {
+      set forks 1
+    }
+    set ends [expr {!$forks && [llength $si_pins] == 0 && "scan_out\[$chain\]" in $ports}]
     set clocks [lsort -unique $clocks]
     lappend lengths $length
     lappend domains $clocks
