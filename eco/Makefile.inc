@@ -72,6 +72,15 @@ eco: eco-compare
 	  > $(ECO_LOGS)/eco.log 2>&1 || \
 	  { echo "eco: failed, last lines of $(ECO_LOGS)/eco.log:"; tail -n 25 $(ECO_LOGS)/eco.log; exit 1; }
 	@grep -E "^eco:" $(ECO_LOGS)/eco.log | grep -v -E "s  (added|placed) "
+	@echo "eco: threshold-voltage swap on the rerouted database, log $(ECO_LOGS)/vt_swap.log"
+	@BUILD_DIR=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/vt_swap.tcl > $(ECO_LOGS)/vt_swap.log 2>&1 || \
+	  { echo "eco: the swap failed, last lines of $(ECO_LOGS)/vt_swap.log:"; tail -n 25 $(ECO_LOGS)/vt_swap.log; exit 1; }
+	@grep -E "^vt_swap:" $(ECO_LOGS)/vt_swap.log | sed 's/^/eco: /'
+	@if grep -q "wrote 6_final.odb" $(ECO_LOGS)/vt_swap.log; then \
+	  echo "eco: streaming the GDS again"; \
+	  klayout -b -r flow/stream_gds.py -rd build_dir=$(ECO_BUILD) > $(ECO_LOGS)/stream.log 2>&1 || \
+	  { echo "eco: the GDS stream failed"; tail -n 25 $(ECO_LOGS)/stream.log; exit 1; }; \
+	fi
 	@echo "eco: ECO netlist against patched netlist, log $(ECO_LOGS)/check.log"
 	@REFERENCE_NETLIST=$(ECO_BUILD)/1_synth.v REVISED_NETLIST=$(ECO_BUILD)/6_final.v \
 	  REPORT_FILE=$(ECO_BUILD)/reports/eco_differs.tsv TMPDIR=/tmp \

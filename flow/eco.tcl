@@ -274,18 +274,34 @@ suppress_message ODB 383
 global_connect
 
 # Route the touched nets again
+set failures {}
 switch $routing {
   detailed {
-    foreach net $touched_nets {
-      if {[$net getWire] ne "NULL"} {
+    # The detailed router does not take up the wires of a database read from disk: on the routed
+    # layout it kept them as foreign shapes, began its first pass with 1.49 million violations and
+    # crashed in its connectivity check. Every signal and clock wire is therefore destroyed, and the
+    # router routes all nets again along their global-route guides, the touched nets along new ones.
+    # The supply nets keep their special wires.
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr destroyed
       }
     }
+    progress "destroyed the wires of $destroyed nets"
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
     progress "global route of [llength $touched_nets] touched nets done"
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
     check_antennas -report_file $report_dir/eco_antenna.rpt
-    progress "detailed route done"
+    set violations 0
+    if {[file exists $report_dir/eco_drc.rpt]} {
+      set violations [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco_drc.rpt]]]
+    }
+    progress "detailed route done, $violations violations"
+    if {$violations > 0} {
+      lappend failures "detailed routing left $violations violations, see eco_drc.rpt"
+    }
   }
   global {
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
@@ -303,7 +319,6 @@ if {$fillers > 0} {
 }
 
 # Check that no frozen cell moved
-set failures {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen_cells $name]} {

@@ -45,18 +45,23 @@ tee -file $report_dir/route_global.log [list global_route -congestion_iterations
 progress "global route done"
 
 # Repair on global-route parasitics
-# Each repair is followed by a legalization, and the nets that it moves are routed again.
+# Each repair is followed by a legalization, and the nets that it moves are routed again. The margins
+# cover what detailed routing adds to the global-route estimate. On the first routed layout of the
+# current floorplan, the long scan-enable nets to the clock gates came out 6% over the 320 ps slew
+# limit after extraction, the worst setup path (err_ready to the replay queue, long wires) lost 18 ps
+# from +4.6 ps, and the SRAM write-enable hold kept 1.5 ps of its 10 ps margin. Slew is therefore
+# repaired to 15% below the limit, setup to 25 ps and hold to 15 ps.
 estimate_parasitics -global_routing
 report_slack "after global route"
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 75
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_timing -hold -hold_margin 15 -max_utilization 75
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
