@@ -50,10 +50,15 @@ progress "global route done"
 # current floorplan, the long scan-enable nets to the clock gates came out 6% over the 320 ps slew
 # limit after extraction, the worst setup path (err_ready to the replay queue, long wires) lost 18 ps
 # from +4.6 ps, and the SRAM write-enable hold kept 1.5 ps of its 10 ps margin. Slew is therefore
-# repaired to 15% below the limit, setup to 25 ps and hold to 15 ps.
+# repaired to 15% below the limit, setup to 25 ps and hold to 15 ps. The functional constraints hold
+# scan_en and test_mode by case analysis, and the resizer leaves such nets alone, so they are released
+# for the design repair, as in placement: with the margin alone, the scan-enable nets came out up to
+# 15% over the slew limit.
 estimate_parasitics -global_routing
 report_slack "after global route"
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
