@@ -509,6 +509,13 @@ LVT is the main flavour for cells, flip-flops and clock buffers. SLVT goes
 only on paths that need it and stays at 28% of cells or fewer. The SLVT share
 is counted on the routed netlist.
 
+SLVT comes in two ways: the resizer's own repair picks it on failing paths,
+and after extraction the finish stage swaps the LVT logic cells of any path
+that still fails setup at SS for their SLVT twins. A twin has the same
+footprint and pins, so the swap moves no cell and no wire; flip-flops, clock
+gates and the clock tree's cells are never swapped, and a swap pass that
+would break hold is undone.
+
 
 Cell estimate
 =============

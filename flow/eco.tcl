@@ -77,7 +77,15 @@ proc estimate {} {
   global routing platform_dir
   switch $routing {
     detailed {
+      # The extracted parasitics go through a SPEF read for each corner, as in the finish stage: taken
+      # straight from the extractor, on the routed layout, they read setup 112 ps better at SS and hold
+      # 31 to 50 ps worse than through the SPEF, whose figures match the finish stage's.
+      global build_dir
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      write_spef $build_dir/eco_estimate.spef
+      foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/eco_estimate.spef
+      }
     }
     global {
       estimate_parasitics -global_routing
