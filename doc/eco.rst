@@ -164,13 +164,21 @@ sit about 90 um from the result registers.
 ``flow/eco.tcl`` takes out the fillers, locks every other cell, legalizes the
 new cells beside the registers that they feed and puts the fillers back with
 the same masters. It then checks that no start cell moved. On a database with
-detailed routing it runs an incremental routing round: incremental global
-routing of the touched nets, whose old wires it deletes, then detailed
-routing. On a database with global routing alone it runs the incremental
-global routing only, and on a placed database it routes nothing. It writes
+detailed routing it runs a routing round: incremental global routing gives
+the touched nets new guides, and detailed routing then routes every signal
+and clock net again along its guide, after the script has destroyed all
+their wires. The detailed router of this OpenROAD build does not take up the
+wires of a database read from disk: on the first routed layout, routing the
+touched nets alone began with 1,490,672 violations and crashed (see the
+first whole ``make signoff`` in the run records). Cells and macros stay in
+place, so only the metal changes; the script fails on any router violation
+left. On a database with global routing alone it runs the incremental global
+routing only, and on a placed database it routes nothing. It writes
 ``6_final.odb``, ``6_final.v``, ``6_final.def`` and ``6_final.gds``, and the
 slack at the changed registers before and after goes to
-``reports/eco_slack.rpt``.
+``reports/eco_slack.rpt``, with parasitics extracted and read through a SPEF
+for each corner. ``make eco`` then runs ``flow/vt_swap.tcl`` on the result,
+as the finish stage does, and streams the GDS again if it swapped a cell.
 
 
 What is kept

@@ -90,3 +90,23 @@ hold repair and is not a target at that stage.
      - 6 M4 spacing (router); 8 width markers (deck, sampled)
      - 41,737 and 3,581 taps
      - 6,774
+   * - First whole make signoff (fresh clone, empty build folder)
+     - fcbbdde
+     - synthesis to GDS, own checks, sign-off run; ECO routing crashed
+     - -11.2 (sign-off)
+     - -11.2
+     - +1.5 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 42,951
+     - 6,854
+   * - Signed-off layout (make signoff)
+     - 0cb2699
+     - GDS, own checks, sign-off run SIGNOFF PASS; ECO level see runs/008
+     - +14.4 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,042
+     - 6,864
