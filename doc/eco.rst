@@ -84,8 +84,8 @@ Such a result is only for development. Everything that the ECO writes goes to
        ``make eco`` built.
 
 ``make eco`` takes about 25 minutes on a placed database. Each of the two
-register comparisons takes about 10 minutes, and the detailed routing round
-on a routed database adds to that.
+register comparisons takes about 10 minutes. On the signed-off routed
+database the routing round added about 35 minutes at eight threads.
 
 
 Register comparison
@@ -199,8 +199,9 @@ twice.
 Results
 =======
 
-The signed-off routed database does not exist yet, so the figures below come
-from development copies and are not the final ones.
+The figures of the placed and globally routed copies come from development
+copies. The routed row is ``make eco`` within ``make signoff`` on commit
+0cb2699, started from the signed-off ``build/lsu/6_final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,14 @@ from development copies and are not the final ones.
      - Equal, register by register, on both copies. The placed netlist
        before the ECO differs in the 14 changed registers.
 
-Not run yet: the ECO on the routed and signed-off database, and with it the
-detailed routing round, the antenna check, extracted timing and every
-sign-off check of ``lsu_eco`` other than lock, design and bench. The final
-instance count and timing come from that run.
+   * - Signed-off routed database (``6_final.odb``)
+     - 20 added, 14 changed, 0.079% of 43,078 cells without fill and
+       taps (0.013% of 262,753 instances). Detailed routing of every net
+       along its guide took 1,989 s at eight threads and left 0
+       violations. Extracted, through a SPEF per corner: worst setup
+       slack at SS +12.6 ps before and +10.0 ps after, worst hold slack at
+       FF +2.9 ps before and +3.6 ps after. Slack at the changed registers
+       is at least +230.8 ps (setup) and +76.5 ps (hold). The Vt swap had
+       nothing to do.
+
+The sign-off verdict of ``lsu_eco`` is in the run records (runs/008).

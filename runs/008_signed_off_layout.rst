@@ -121,4 +121,25 @@ reset); no interface-legal stimulus has been found that tells them apart.
 ECO level
 ---------
 
-ECO_RECORD_PLACEHOLDER
+``make eco eco-bench eco-signoff`` on the signed-off database, in the same
+run. The whole ``make signoff`` ended with exit status 0.
+
+Report lines (``build/lsu_eco/logs/eco.log``, ``signoff.log``)::
+
+   eco:  122 s  destroyed the wires of 44284 nets
+   eco: 2111 s  detailed route done, 0 violations
+   eco: 20 instances added, 14 changed, 34 in all; 0.013% of 262753 instances, 0.079% of 43078 cells without fill and taps
+   eco: 2224 s  after: ss worst setup slack 10.0 ps, TNS 0.0 ps, worst hold slack 31.0 ps
+   eco: 2224 s  after: ff worst setup slack 234.4 ps, TNS 0.0 ps, worst hold slack 3.6 ps
+   eco: vt_swap:   73 s  after 0 swaps: ss setup 10.0 ps, ss hold 31.0 ps, ff setup 234.4 ps, ff hold 3.6 ps
+   eco: the ECO netlist equals the patched netlist, register by register
+   all runs passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS lsu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures: setup +10.0 ps, hold +3.6 ps, power 95.20 mW, cell area
+6,866.9 um2, wire length 341,490 um, ``eco_instance_change_pct`` 0.093
+(bar 0.99). Every wire was routed again, since the detailed router does not
+take up the wires of a database read from disk (runs/007); cells, macros,
+pins and the clock tree stayed as the frozen check requires.

@@ -102,7 +102,7 @@ hold repair and is not a target at that stage.
      - 6,854
    * - Signed-off layout (make signoff)
      - 0cb2699
-     - GDS, own checks, sign-off run SIGNOFF PASS; ECO level see runs/008
+     - GDS, own checks, SIGNOFF PASS for lsu and for lsu_eco
      - +14.4 (sign-off)
      - 0
      - +2.9 at FF (sign-off)

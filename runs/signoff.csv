@@ -14,3 +14,19 @@ lsu,setup_slack_ns,0.014445
 lsu,synth_cells,34025
 lsu,timed_endpoints,32956
 lsu,wire_length_um,340724
+lsu_eco,bench_load_latency_cycles,6
+lsu_eco,bench_ops_per_cycle,2
+lsu_eco,cell_area_um2,6866.95
+lsu_eco,core_area_um2,18686.3
+lsu_eco,die_area_um2,19530.8
+lsu_eco,eco_instance_change_pct,0.0928893
+lsu_eco,excepted_endpoints,14882
+lsu_eco,exceptions,20
+lsu_eco,hold_slack_ns,0.003592
+lsu_eco,max_delays_ns,16.111
+lsu_eco,period_ns,1.111
+lsu_eco,power_mw,95.1945
+lsu_eco,setup_slack_ns,0.009961
+lsu_eco,synth_cells,33851
+lsu_eco,timed_endpoints,32956
+lsu_eco,wire_length_um,341489

@@ -22,8 +22,10 @@ to judge. The project's own checks (clock, scan shift, four-state reset,
 floorplan and scan targets, SLVT share, planted faults) passed on the same
 layout. `signoff/pending` is empty.
 
-The ECO level `lsu_eco` (extension parity) was still running when this was
-written; its result is given under ECO below and in runs/008.
+The ECO level `lsu_eco` (extension parity, on the signed-off database) is
+signed off too: **`SIGNOFF PASS`** in the same `make signoff`, which ended
+with exit status 0. CI (`.ci/run`) passed on a clean clone of commit 8911f6f
+(8 passed, 0 failed).
 
 The first whole `make signoff`, on commit fcbbdde in a fresh clone with an
 empty build folder, ran from synthesis to the end and failed (slack,
@@ -51,11 +53,26 @@ in [runs/signoff.csv](runs/signoff.csv).
 | Scan | 16 chains, 15 on clk within 10% | 15 x 466 on clk, 76 on rp_clk; shift passes on the final netlist | scan and floorplan checks, runs/008 |
 | Line and branch coverage | 90% | 100% lines, 98.6% branches | sign-off coverage, runs/008 |
 | Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 | sign-off mutants, runs/008 |
-| ECO | under 1% of instances, pins, outline and macros kept | see ECO below | |
+| ECO | under 1% of instances, pins, outline and macros kept | 0.093% (20 added, 14 rewired); frozen check passed | ECO sign-off run, runs/008 |
 
 ### ECO
 
-ECO_STATUS_PLACEHOLDER
+`make eco` added 20 cells (14 parity terms, 6 size-bit buffers) in front of
+the 14 changed result-parity registers, with every start cell locked in
+place, and routed every net again along its guide: 0 router violations,
+setup +10.0 ps at SS and hold +3.6 ps at FF after extraction, no Vt swap
+needed. The ECO netlist equals the patched synthesized netlist register by
+register, the patched testbench passes (11 runs) and `signoff run
+signoff/lsu_eco.toml` gives `SIGNOFF PASS` (29 passed, frozen included:
+ports, pins, pin order, outline, clock tree and placement kept), with
+`eco_instance_change_pct` 0.093 against the 0.99 bar. See
+[doc/eco.rst](doc/eco.rst).
+
+Open against the specification's targets, not its limits: clock insertion
+314.7 ps against the 300 ps target. Known weaknesses: two mutant survivors
+that no interface-legal stimulus tells apart (listed in runs/008); the DRC
+deck judges 40 sampled windows of 200; the SRAM timing views are typical
+only; the kit has no LVS deck and no antenna rules.
 
 `DIR_WAYS` is 8. The RTL is frozen, with the outline that the first
 full-size synthesis gave at 53% utilization: core 96.66 x 193.32 um, die
