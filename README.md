@@ -24,7 +24,7 @@ layout. `signoff/pending` is empty.
 
 The ECO level `lsu_eco` (extension parity, on the signed-off database) is
 signed off too: **`SIGNOFF PASS`** in the same `make signoff`, which ended
-with exit status 0. CI (`.ci/run`) passed on a clean clone of commit 8911f6f
+with exit status 0. CI (`.ci/run`) passed on clean clones of commits 8911f6f and 3acd31a
 (8 passed, 0 failed).
 
 The first whole `make signoff`, on commit fcbbdde in a fresh clone with an
