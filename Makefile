@@ -25,7 +25,7 @@ FINISH_INPUTS = $(BUILD)/5_route.odb $(KIT) flow/finish.tcl flow/vt_swap.tcl $(S
 GDS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/stream_gds.py
 
 
-.PHONY: all synth floorplan place cts route finish gds check-clock ci check-constraints check-floorplan check-reset check-scan check-vt faults early signoff bench model clean
+.PHONY: all synth floorplan place cts route finish gds handoff check-clock ci check-constraints check-floorplan check-reset check-scan check-vt faults early signoff bench model clean
 
 all: place
 
@@ -183,6 +183,27 @@ signoff: gds
 	if ECO_RECORD=--record $(MAKE) --no-print-directory eco eco-bench eco-signoff; then echo "signoff: lsu_eco passed"; \
 	else echo "signoff: lsu_eco failed"; failed=$$((failed + 1)); fi; \
 	exit $$failed
+
+# Hand-off views of a routed build: LEF, netlist, constraints by mode, SPEF, GDS and a timing model
+# for each corner, each corner in a session of its own
+# $(1) build folder, $(2) sign-off level
+define handoff_views
+	@mkdir -p $(1)/logs; \
+	failed=0; \
+	for view in abstract liberty:ss liberty:tt liberty:ff; do \
+	  echo "handoff: $$view, log $(1)/logs/handoff_$${view#*:}.log"; \
+	  if ! BUILD_DIR=$(1) VIEW=$${view%%:*} CORNER=$${view#*:} $(OPENROAD) flow/handoff.tcl \
+	      > $(1)/logs/handoff_$${view#*:}.log 2>&1; then \
+	    echo "handoff: $$view failed"; tail -n 10 $(1)/logs/handoff_$${view#*:}.log; failed=1; \
+	  fi; \
+	done; \
+	python3 scripts/handoff_note.py build/signoff/$(2)/report.json $(1)/handoff $(2) || failed=1; \
+	ls -l $(1)/handoff; \
+	exit $$failed
+endef
+
+handoff: gds
+	$(call handoff_views,$(BUILD),lsu)
 
 # Testbench runs
 bench:

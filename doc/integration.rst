@@ -211,30 +211,40 @@ clocks run at 100 MHz.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the signed-off routed database
-into ``build/lsu/handoff/``.
+``make handoff`` builds the hand-off views from the routed database of
+``lsu`` into ``build/lsu/handoff/``, and ``make eco-handoff`` builds those of
+the ECO database into ``build/lsu_eco/handoff/``. Each timing model is
+written in a session that holds only its own corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Layout of the block.
-   * - LEF
-     - Abstract with outline, pins and blockages.
-   * - Liberty
-     - Timing model of the block.
-   * - Netlist
-     - Verilog netlist after scan insertion, clock tree and routing.
-   * - SPEF
-     - Extracted parasitics.
-   * - SDC
-     - Constraints, one file for ``func`` and one for ``shift``.
+   * - ``erromango_lsu.gds``
+     - Layout of the block, streamed with the platform's layer map.
+   * - ``erromango_lsu.lef``
+     - Abstract with outline, pins and blockages; supply pins on M9.
+   * - ``erromango_lsu_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing model of the block in ``func`` mode at each corner. The
+       models carry no input driver, so that the chip's timing adds its
+       own.
+   * - ``erromango_lsu.v``
+     - Verilog netlist after scan insertion, clock tree and routing, without
+       filler, decap and tap cells.
+   * - ``erromango_lsu.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so
+       the file serves every corner.
+   * - ``erromango_lsu_func.sdc``, ``erromango_lsu_shift.sdc``
+     - Constraints of each mode, with the port budgets' reference points
+       written out, so that the files stand without the sign-off command.
+   * - ``NOTE.txt``
+     - Sign-off verdict, outline, cell count, power, IR drop and worst
+       slack by mode and corner; for ``lsu_eco`` also the instance count
+       of the ECO.
 
-A one-page note with the hand-off gives the ECO's instance count and final
-timing. The ECO database, level ``lsu_eco``, keeps the outline, the pins and
+The ECO database, level ``lsu_eco``, keeps the outline, the pins and
 the macro placement of ``lsu``, so its views replace those of ``lsu`` without a
 change to the chip floorplan.
 

@@ -99,3 +99,7 @@ eco-signoff:
 	@mkdir -p $(ECO_LOGS)
 	@signoff run signoff/lsu_eco.toml -j $(THREADS) $(ECO_RECORD) > $(ECO_LOGS)/signoff.log 2>&1; \
 	status=$$?; tail -n 40 $(ECO_LOGS)/signoff.log; exit $$status
+
+# Hand-off views of the ECO database that make eco built
+eco-handoff:
+	$(call handoff_views,$(ECO_BUILD),lsu_eco)
