@@ -40,6 +40,12 @@ progress "read $database at $corner"
 
 # Abstract, netlist, constraints and parasitics
 if {$view eq "abstract"} {
+  # Clear the views of an earlier run
+  # The abstract is written first, so the timing models that follow are never removed here.
+  foreach file [glob -nocomplain -directory $handoff_dir *] {
+    file delete -force $file
+  }
+
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
   progress "wrote $top.lef"
 

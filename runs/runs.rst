@@ -110,3 +110,33 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 43,042
      - 6,864
+   * - SLVT clock trunk, whole make signoff (fresh clone, empty build folder)
+     - bfe7544
+     - GDS, own checks, sign-off run: FAIL on slew (40 pins of one net)
+     - +15.9 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 42,960
+     - 6,857
+   * - SLVT clock trunk with a fanout limit of 64 at the route stage's repair
+     - db7ef59
+     - finish; 753 pins over the slew limit, stopped before sign-off
+     - +17.0 (flow, extracted)
+     - 0
+     - +6.1 at FF (flow, extracted)
+     - 0
+     - 0 router, deck not run
+     - 43,285 (flow count, with macros, without taps)
+     - 7,027 (flow count, with taps)
+   * - Clean rebuild of the signed-off layout (make signoff, fresh clone, empty build folder)
+     - f4bb8ee
+     - GDS, own checks, SIGNOFF PASS for lsu and for lsu_eco
+     - +14.4 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,042
+     - 6,864

@@ -55,6 +55,11 @@ def main():
             for side in ("setup", "hold"):
                 row += f"{1000 * figures[f'{side}_slack_{mode}_{corner}_ns']:>10.1f}"
         lines.append(row)
+    lines += [
+        "",
+        "Slack on paths that touch the SRAMs rests on their typical-only timing views, and power and",
+        "IR drop on the macros' stated power, so those figures are estimates.",
+    ]
     if level.endswith("_eco"):
         lines += [
             "",

@@ -15,39 +15,51 @@ in ASAP7 at 900 MHz with 16 SRAM macros (8 x fakeram7_128x64 for the TLBs,
 
 ## Status
 
-**`lsu` is signed off: `SIGNOFF PASS`** from `make signoff` on commit
-0cb2699 ([runs/008](runs/008_signed_off_layout.rst)): 28 checks passed, none
-failed, and antenna, frozen, rebuilt, levels, faults and record had nothing
-to judge. The project's own checks (clock, scan shift, four-state reset,
-floorplan and scan targets, SLVT share, planted faults) passed on the same
-layout. `signoff/pending` is empty.
+**Both levels are signed off.** `make signoff` ran in a fresh clone of
+commit f4bb8ee with an empty build folder, rebuilt `lsu` and the ECO level
+`lsu_eco` from the RTL to GDS, and ended with exit status 0: **`SIGNOFF
+PASS lsu`** (27 checks passed) and **`SIGNOFF PASS lsu_eco`** (28 passed),
+and the project's own checks (clock, scan shift, four-state reset,
+floorplan and scan targets, SLVT share, planted faults) passed
+([runs/010](runs/010_clean_rebuild.rst)). The lock check has nothing to
+judge in such a clone and passed in the working checkout. Every stage
+database is byte-identical to that of the earlier `make signoff` on commit
+0cb2699 ([runs/008](runs/008_signed_off_layout.rst)), which the figures
+below come from. The flow and RTL of the current commit are those of
+f4bb8ee, and `signoff/pending` is empty.
 
-The ECO level `lsu_eco` (extension parity, on the signed-off database) is
-signed off too: **`SIGNOFF PASS`** in the same `make signoff`, which ended
-with exit status 0. CI (`.ci/run`) passed on clean clones of commits 8911f6f and 3acd31a
-(8 passed, 0 failed).
+CI (`.ci/run`) passed on a clean clone of commit db7ef59 (8 passed, 0
+failed), whose CI inputs are those of the current commit.
 
-The first whole `make signoff`, on commit fcbbdde in a fresh clone with an
-empty build folder, ran from synthesis to the end and failed (slack,
+Open against the specification's targets, not its limits: the clock
+insertion delay is 314.7 ps against the 300 ps target. An SLVT clock trunk
+took it to 287.3 ps on a whole layout, but that layout failed sign-off on the
+slew of one wide net, and so did the next routing with a fanout limit. The
+flow was returned to the signed-off one, and the trunk is the next change to
+take ([runs/009](runs/009_clock_trunk.rst)).
+
+The first whole `make signoff`, on commit fcbbdde, failed (slack,
 electrical, the floorplan check, and the ECO's routing); the changes that
 it called for are in [runs/007](runs/007_first_make_signoff.rst). The run
 table is [runs/runs.rst](runs/runs.rst). The sign-off figures are recorded
-in [runs/signoff.csv](runs/signoff.csv).
+in [runs/signoff.csv](runs/signoff.csv). Figures of paths that touch the
+SRAMs rest on their typical-only timing views, and power and IR drop on
+the macros' stated power, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1111 ps at SS, 33 ps uncertainty, 5% derate | +14.4 ps setup at SS, +2.9 ps hold at FF (func); shift +5.3 ns setup, +4.6 ps hold | sign-off run, runs/008 |
+| Core clock | 1111 ps at SS, 33 ps uncertainty, 5% derate | +14.4 ps setup at SS, +2.9 ps hold at FF (func); shift +5.3 ns setup, +4.6 ps hold; SRAM paths are estimates | sign-off run, runs/008, again in runs/010 |
 | Register-port clock | 5000 ps, asynchronous | met, within the core clock figures above | sign-off run, runs/008 |
 | Throughput | 2.0 operations per cycle | 2.000 | sign-off bench, runs/008 |
 | Load latency | 6 cycles at most | 6 | sign-off bench, runs/008 |
-| Clock insertion | 350 ps at SS, every sink (target 300) | 314.7 ps (extracted); 300 ps target missed by 14.7 ps | clock check, runs/008 |
+| Clock insertion | 350 ps at SS, every sink (target 300) | 314.7 ps (extracted); 300 ps target missed by 14.7 ps. 287.3 ps with an SLVT trunk, on a layout that failed slew | clock check, runs/008; runs/009 |
 | Clock skew | 80 ps at SS, every sink (target 60) | 49.3 ps (extracted) | clock check, runs/008 |
 | Clock-pin slew at TT | 60 ps | 35.3 ps (clock check); 31.0 ps (sign-off) | runs/008 |
 | Starting utilization | 53% | 52.9% (core 96.66 x 193.32 um) | trial placement, runs/002 |
 | Final utilization | | 62.8% with the macros (6,864 um2 of cells, 4,762 um2 of macros) | sign-off run, runs/008 |
 | Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 340,724 um | route stage and sign-off run, runs/008 |
 | DRC | kit deck clean | 0 judged markers in 40 sampled windows | sign-off run, runs/008 |
-| Static IR drop | 3% per rail | 0.69% (4.8 mV) at 95.19 mW | sign-off run, runs/008 |
+| Static IR drop | 3% per rail | 0.69% (4.8 mV) at 95.19 mW (estimates, macro power as stated) | sign-off run, runs/008 |
 | SLVT share | 28% of cells at most | 0.5% (220 of 43,042) | SLVT check, runs/008 |
 | Placed cells | about 48,000 (estimate) | 43,042 placed cells | sign-off run, runs/008 |
 | Scan | 16 chains, 15 on clk within 10% | 15 x 466 on clk, 76 on rp_clk; shift passes on the final netlist | scan and floorplan checks, runs/008 |
@@ -68,11 +80,14 @@ ports, pins, pin order, outline, clock tree and placement kept), with
 `eco_instance_change_pct` 0.093 against the 0.99 bar. See
 [doc/eco.rst](doc/eco.rst).
 
-Open against the specification's targets, not its limits: clock insertion
-314.7 ps against the 300 ps target. Known weaknesses: two mutant survivors
-that no interface-legal stimulus tells apart (listed in runs/008); the DRC
-deck judges 40 sampled windows of 200; the SRAM timing views are typical
-only; the kit has no LVS deck and no antenna rules.
+Known weaknesses: two mutant survivors that no interface-legal stimulus
+tells apart (listed in runs/008); the DRC deck judges 40 sampled windows of
+200; the SRAM timing views are typical only; the kit has no LVS deck and no
+antenna rules; the ECO reroutes every wire, because this detailed router
+cannot resume a routed database read from disk; extracted slew on wide nets
+of 60 to 120 loads can run well past the global-route estimate (runs/009),
+and the net that failed there has 266 ps against the 320 ps limit on the
+signed-off layout.
 
 `DIR_WAYS` is 8. The RTL is frozen, with the outline that the first
 full-size synthesis gave at 53% utilization: core 96.66 x 193.32 um, die
@@ -95,7 +110,8 @@ placement, the constraint checks in both modes, the floorplan and scan target
 check and `signoff run signoff/lsu.toml --early build/lsu/3_place.odb`.
 `make bench` runs the testbench alone.
 
-`make signoff` (outside CI, about two and a half hours at eight threads)
+`make signoff` (outside CI, about three hours at eight threads from an empty
+build folder)
 builds the design to GDS (`make gds`: synthesis, floorplan, placement, clock
 tree, routing, finish with the Vt swap, GDS stream), runs the project's own
 checks on the final layout and their planted faults, then `signoff run
@@ -103,6 +119,13 @@ signoff/lsu.toml --record`, and then the ECO level (`make eco eco-bench
 eco-signoff`). It fails when any of them fails. Each stage is redone only
 when the content of its inputs changes. The flow runs at eight threads
 (`THREADS` in the Makefile), at which it repeats exactly.
+
+`make handoff` writes the hand-off views of the signed-off layout to
+`build/lsu/handoff/`: GDS, LEF, a Liberty timing model for each corner, the
+netlist, SPEF, the constraints of both modes and a note with the sign-off
+verdict, outline, power and worst slack. `make eco-handoff` does the same
+for the ECO database, and its note gives the ECO's instance count. The
+views are described in the integration notes, section Hand-off views.
 
 Only `SIGNOFF PASS` from the `signoff` command counts as signed off. The
 project does not check what `signoff` checks; its own scripts cover what the
@@ -120,7 +143,7 @@ SLVT share).
 | model/ | Murphi protocol models |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stage scripts |
-| scripts/ | the project's own checks (scan shift, four-state reset, clock, floorplan, constraints) |
+| scripts/ | the project's own checks (scan shift, four-state reset, clock, floorplan, constraints) and the hand-off note |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | plan, interface, integration notes, review table, protocol models |
 | runs/ | run table and records |
