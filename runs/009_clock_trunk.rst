@@ -146,7 +146,31 @@ sign-off command.
 
 A further routing, a clean rebuild and the ECO level did not fit in the
 time left, so commit c053efb returned the flow to that of the signed-off
-layout, which a clean rebuild signed off again (runs/010). The SLVT trunk
-stays the change that meets the target. It needs a design repair that
-also covers the split nets, and a clean ``make signoff`` after it. Until
-then the insertion target stays open at 314.7 ps.
+layout, which a clean rebuild signed off again (runs/010).
+
+Development run
+---------------
+
+One more routing ran outside the committed flow, from the clock tree of
+bfe7544, with the route stage of db7ef59 and a second
+``repair_design -slew_margin 15`` right after the first, which sizes the
+new fanout buffers. The second pass found 28 slew violations at global
+route and inserted 44 buffers in 26 nets. Detailed routing ended with 0
+violations, and the finish stage with no slew, capacitance or fanout
+violation after extraction and no Vt swap. The clock check and a sign-off
+run of some checks (``--only parasitics,electrical,slack,clocks,routing``)
+on that layout::
+
+   check_clock: clk: insertion at SS 287.5 ps (limit 350), at u_fill.wr_dir_word[68]_reg/CLK
+   check_clock: clk: skew at SS 53.4 ps (limit 80), earliest 234.1 ps at u_pipe0.u_align.result_replay_reg/CLK
+   PASS  electrical   13 of 13 items passed, 205 s
+   PASS  slack        42 of 42 items passed, 206 s
+   PASS  clocks       16 of 16 items passed, 879 s
+   figures: wire_length_um=3.4309e+05 period_ns=1.111 setup_slack_ns=0.015641 hold_slack_ns=0.004458
+
+This layout meets both clock targets with +15.6 ps setup at SS and +4.5 ps
+hold at FF. The other checks, the project's own checks, the ECO level and a
+clean ``make signoff`` were not run on it, so it is not signed off. Taking
+it means the SLVT trunk of bfe7544, the fanout limit of db7ef59 and the
+second repair pass, followed by a clean ``make signoff``. Until then the
+insertion target stays open at 314.7 ps.

@@ -28,15 +28,18 @@ database is byte-identical to that of the earlier `make signoff` on commit
 below come from. The flow and RTL of the current commit are those of
 f4bb8ee, and `signoff/pending` is empty.
 
-CI (`.ci/run`) passed on a clean clone of commit db7ef59 (8 passed, 0
-failed), whose CI inputs are those of the current commit.
+CI (`.ci/run`) passed on a clean clone of commit 91a452b (8 passed, 0
+failed).
 
 Open against the specification's targets, not its limits: the clock
 insertion delay is 314.7 ps against the 300 ps target. An SLVT clock trunk
 took it to 287.3 ps on a whole layout, but that layout failed sign-off on the
 slew of one wide net, and so did the next routing with a fanout limit. The
-flow was returned to the signed-off one, and the trunk is the next change to
-take ([runs/009](runs/009_clock_trunk.rst)).
+flow was returned to the signed-off one. A development routing with the
+trunk, the fanout limit and a second design-repair pass met both clock
+targets (287.5 ps, skew 53.4 ps) and passed the sign-off checks that were
+run on it (electrical, slack, clocks, routing), but it has not had a clean
+`make signoff` ([runs/009](runs/009_clock_trunk.rst)).
 
 The first whole `make signoff`, on commit fcbbdde, failed (slack,
 electrical, the floorplan check, and the ECO's routing); the changes that
