@@ -63,7 +63,7 @@ if {$view eq "abstract"} {
 
   # Write each mode's constraints with the tree's latencies resolved
   # The constraints count port budgets from the tree's mean arrival, which the written file holds as
-  # numbers, so that it stands without the sign-off command's helper procedures.
+  # numbers, so that it stands without the procedures of the sign-off command.
   source $rc_script
   set_wire_rc -clock -layer M5
   read_spef -corner $corner $build_dir/6_final.spef
