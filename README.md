@@ -28,7 +28,7 @@ database is byte-identical to that of the earlier `make signoff` on commit
 below come from. The flow and RTL of the current commit are those of
 f4bb8ee, and `signoff/pending` is empty.
 
-CI (`.ci/run`) passed on a clean clone of commit 91a452b (8 passed, 0
+CI (`.ci/run`) passed on clean clones of commits 91a452b and edc2170 (8 passed, 0
 failed).
 
 Open against the specification's targets, not its limits: the clock
