@@ -343,6 +343,8 @@ north-east TLB SRAMs, about 92 + 184 = 276 um away along the edges
 (estimate). The tree is built from a root at the corner with a buffered trunk
 on M6 and M7 to the centre of each half, and local trees below. The SRAM
 and register-file clock pins are on the same tree as the flip-flops. The
+root, trunk and tap buffers are SLVT, because the clock of every sink passes
+through them, and the rest of the tree is LVT. The
 target at SS is 300 ps insertion delay and 60 ps skew, against the limits of
 350 ps and 80 ps, which leaves 50 ps and 20 ps of margin.
 
@@ -506,7 +508,9 @@ Vt rule
 =======
 
 LVT is the main flavour for cells, flip-flops and clock buffers. SLVT goes
-only on paths that need it and stays at 28% of cells or fewer. The SLVT share
+only on paths that need it and stays at 28% of cells or fewer. The clock
+trunk is such a path: its four buffers (root, trunk and the two taps) are
+SLVT, which takes about 20 ps off the insertion delay of every sink. The SLVT share
 is counted on the routed netlist.
 
 SLVT comes in two ways: the resizer's own repair picks it on failing paths,

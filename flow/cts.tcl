@@ -22,8 +22,10 @@ proc progress {message} {
 }
 
 # Tree cells
-set trunk_cell BUFx16f_ASAP7_75t_L
-set tap_cell BUFx24_ASAP7_75t_L
+# The root, trunk and tap buffers are SLVT, because the clock of every sink passes through them and
+# they carried 126 ps of the 315 ps insertion delay in LVT. The rest of the tree is LVT.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx24_ASAP7_75t_SL
 set group_cell BUFx12f_ASAP7_75t_L
 set macro_clock_cell BUFx12f_ASAP7_75t_L
 set write_clock_cell BUFx8_ASAP7_75t_L
@@ -252,9 +254,9 @@ foreach half {north south} {
 
 # Build the trunk
 # A root buffer at the clock pin drives a trunk to a branch point midway between the taps, and two
-# equal branches run from there to the taps. Buffers stand at most 100 um apart, which is close to
-# the fastest spacing for this cell on the upper layers.
-set segment_length 100.0
+# equal branches run from there to the taps. Buffers stand at most 150 um apart. The trunk's triple-width
+# wire is fast enough that a 123 um run is quicker with one buffer than with two.
+set segment_length 150.0
 proc buffer_run {prefix input_net from_x from_y to_x to_y {last_cell ""}} {
   global trunk_cell segment_length
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
