@@ -56,6 +56,13 @@ progress "global route done"
 # 15% over the slew limit.
 estimate_parasitics -global_routing
 report_slack "after global route"
+
+# Split the nets of over 64 loads
+# Their slew after extraction follows the order in which the detailed router chains the loads on M2
+# and M3, which the global-route estimate cannot see. One 84-load net over 30 x 20 um had 164 ps at
+# global route, and 266 ps in one routing and 423 ps in another after extraction, against the limit
+# of 320 ps. The limit applies to this repair only, and the sign-off constraints set none.
+set_max_fanout 64 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
