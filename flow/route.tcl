@@ -65,6 +65,9 @@ report_slack "after global route"
 set_max_fanout 64 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15
+# The fanout repair leaves a small buffer on each part of a split net without checking that
+# buffer's own slew (one pass left 347 BUFx2 with up to 510 ps), so a second pass repairs them.
+repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
