@@ -72,19 +72,33 @@ if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
 
-# Estimate parasitics as the start database allows
+# Find the parasitics of the start database
+# The extractor drops the detailed router's patches from the database, after which the router
+# finds about 1.5 million violations in the wires that it should keep. Ahead of the routing round
+# the slack therefore comes from the SPEF that was extracted with the start database.
+set start_spef [file rootname $start_db].spef
+if {$routing eq "detailed" && ![file exists $start_spef]} {
+  error "eco: $start_spef, the parasitics of the start database, does not exist"
+}
+set rerouted 0
+
+# Estimate parasitics as the database allows
 proc estimate {} {
-  global routing platform_dir
+  global routing platform_dir rerouted start_spef
   switch $routing {
     detailed {
       # The extracted parasitics go through a SPEF read for each corner, as in the finish stage: taken
       # straight from the extractor, on the routed layout, they read setup 112 ps better at SS and hold
       # 31 to 50 ps worse than through the SPEF, whose figures match the finish stage's.
       global build_dir
-      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-      write_spef $build_dir/eco_estimate.spef
+      set spef $start_spef
+      if {$rerouted} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        set spef $build_dir/eco_estimate.spef
+        write_spef $spef
+      }
       foreach corner {ss ff} {
-        read_spef -corner $corner $build_dir/eco_estimate.spef
+        read_spef -corner $corner $spef
       }
     }
     global {
@@ -285,22 +299,20 @@ global_connect
 set failures {}
 switch $routing {
   detailed {
-    # The detailed router does not take up the wires of a database read from disk: on the routed
-    # layout it kept them as foreign shapes, began its first pass with 1.49 million violations and
-    # crashed in its connectivity check. Every signal and clock wire is therefore destroyed, and the
-    # router routes all nets again along their global-route guides, the touched nets along new ones.
-    # The supply nets keep their special wires.
+    # Only the touched nets lose their wires. The router keeps the others, apart from a few
+    # neighbours that it moves to clear its own violations.
     set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    foreach net [lsort -unique $touched_nets] {
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
     }
-    progress "destroyed the wires of $destroyed nets"
+    progress "destroyed the wires of $destroyed touched nets"
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
     progress "global route of [llength $touched_nets] touched nets done"
     detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+    set rerouted 1
     check_antennas -report_file $report_dir/eco_antenna.rpt
     set violations 0
     if {[file exists $report_dir/eco_drc.rpt]} {
