@@ -299,16 +299,24 @@ global_connect
 set failures {}
 switch $routing {
   detailed {
-    # Only the touched nets lose their wires. The router keeps the others, apart from a few
-    # neighbours that it moves to clear its own violations.
+    # Only the touched nets and the clock trunk lose their wires. The router keeps the others, apart
+    # from a few neighbours that it moves to clear its own violations. It takes the kept wires of a
+    # net with a non-default rule at the default width, and placed new wires too close to the wide
+    # trunk on M6 and M7 (5 spacing violations at sign-off), so the trunk nets are routed again.
+    set reroute_nets $touched_nets
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend reroute_nets $net
+      }
+    }
     set destroyed 0
-    foreach net [lsort -unique $touched_nets] {
+    foreach net [lsort -unique $reroute_nets] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
     }
-    progress "destroyed the wires of $destroyed touched nets"
+    progress "destroyed the wires of $destroyed touched and trunk nets"
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
     progress "global route of [llength $touched_nets] touched nets done"
     detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
