@@ -164,20 +164,23 @@ sit about 90 um from the result registers.
 ``flow/eco.tcl`` takes out the fillers, locks every other cell, legalizes the
 new cells beside the registers that they feed and puts the fillers back with
 the same masters. It then checks that no start cell moved. On a database with
-detailed routing it runs a routing round: incremental global routing gives
-the touched nets new guides, and detailed routing then routes every signal
-and clock net again along its guide, after the script has destroyed all
-their wires. The detailed router of this OpenROAD build does not take up the
-wires of a database read from disk: on the first routed layout, routing the
-touched nets alone began with 1,490,672 violations and crashed (see the
-first whole ``make signoff`` in the run records). Cells and macros stay in
-place, so only the metal changes; the script fails on any router violation
-left. On a database with global routing alone it runs the incremental global
-routing only, and on a placed database it routes nothing. It writes
-``6_final.odb``, ``6_final.v``, ``6_final.def`` and ``6_final.gds``, and the
+detailed routing it runs a routing round: the touched nets lose their wires,
+incremental global routing gives them new guides, and detailed routing routes
+them and keeps every other wire, apart from the few neighbours that it moves
+to clear its own violations. The 4 nets of the clock trunk, which carry a
+non-default rule, are routed again along their own guides as well, because
+the router takes their kept wires at the default width and would put new
+wires within the wide-wire spacing of them on M6 and M7. Cells and macros stay in place, so only the
+metal changes, and the script fails on any router violation left. On a
+database with global routing alone it runs the incremental global routing
+only, and on a placed database it routes nothing. It writes
+``6_final.odb``, ``6_final.v``, ``6_final.def`` and ``6_final.gds``. The
 slack at the changed registers before and after goes to
-``reports/eco_slack.rpt``, with parasitics extracted and read through a SPEF
-for each corner. ``make eco`` then runs ``flow/vt_swap.tcl`` on the result,
+``reports/eco_slack.rpt``, read through a SPEF for each corner. Before the
+routing round that is the SPEF of the start database. The extractor must not
+run ahead of the routing round, because it drops the router's patches from
+the database, and the router then finds about 1.5 million violations in the
+wires that it keeps. ``make eco`` then runs ``flow/vt_swap.tcl`` on the result,
 as the finish stage does, and streams the GDS again if it swapped a cell.
 
 
@@ -200,8 +203,9 @@ Results
 =======
 
 The figures of the placed and globally routed copies come from development
-copies. The routed row is ``make eco`` within ``make signoff`` on commit
-0cb2699, started from the signed-off ``build/lsu/6_final.odb``.
+copies. The routed row is the ECO level of ``make signoff`` (``make eco
+eco-bench eco-signoff``) on commit 5ef0fdc, started from the signed-off
+``build/lsu/6_final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +237,15 @@ copies. The routed row is ``make eco`` within ``make signoff`` on commit
        before the ECO differs in the 14 changed registers.
 
    * - Signed-off routed database (``6_final.odb``)
-     - 20 added, 14 changed, 0.079% of 43,078 cells without fill and
-       taps (0.013% of 262,753 instances). Detailed routing of every net
-       along its guide took 1,989 s at eight threads and left 0
-       violations. Extracted, through a SPEF per corner: worst setup
-       slack at SS +12.6 ps before and +10.0 ps after, worst hold slack at
-       FF +2.9 ps before and +3.6 ps after. Slack at the changed registers
-       is at least +230.8 ps (setup) and +76.5 ps (hold). The Vt swap had
-       nothing to do.
+     - 20 added, 14 changed, 0.078% of 43,367 cells without fill and
+       taps (0.013% of 260,603 instances). Detailed routing of the 20
+       touched nets that had wires, the 20 new nets and the 4 trunk nets
+       took 707 s at eight threads and left 0 violations, and the wires
+       of 33 existing nets differ from the start database. Extracted,
+       through a SPEF per corner: worst setup slack at SS +16.2 ps before
+       and +16.7 ps after, worst hold slack at FF +4.5 ps before and
+       +4.4 ps after. Slack at the changed registers is at least
+       +176.3 ps (setup) and +82.1 ps (hold). The Vt swap had nothing to
+       do.
 
-The sign-off verdict of ``lsu_eco`` is in the run records (runs/008).
+The sign-off verdict of ``lsu_eco`` is in the run records (runs/011).

@@ -140,3 +140,43 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 43,042
      - 6,864
+   * - Clean rebuild with the SLVT trunk, the fanout limit and a second repair pass (make signoff, fresh clone, empty build folder)
+     - a75371a
+     - GDS, own checks, SIGNOFF PASS for lsu and for lsu_eco
+     - +15.6 (sign-off)
+     - 0
+     - +4.5 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,331
+     - 6,936
+   * - ECO level of that run, every wire rerouted
+     - a75371a
+     - ECO GDS, SIGNOFF PASS for lsu_eco
+     - +8.4 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,351
+     - 6,939
+   * - ECO that reroutes the touched nets alone (make signoff, fresh clone, lsu stages copied in)
+     - 32a5d74
+     - ECO GDS, SIGNOFF PASS for lsu, SIGNOFF FAIL for lsu_eco on 5 spacing violations beside the clock trunk
+     - +15.7 (sign-off)
+     - 0
+     - +4.5 at FF (sign-off)
+     - 0
+     - 5 at sign-off (0 router), 0 judged (deck, sampled)
+     - 43,351
+     - 6,939
+   * - ECO that reroutes the touched nets and the trunk nets (ECO level of make signoff, same clone)
+     - 5ef0fdc
+     - ECO GDS, SIGNOFF PASS for lsu_eco
+     - +15.0 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,351
+     - 6,939

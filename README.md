@@ -15,31 +15,30 @@ in ASAP7 at 900 MHz with 16 SRAM macros (8 x fakeram7_128x64 for the TLBs,
 
 ## Status
 
-**Both levels are signed off.** `make signoff` ran in a fresh clone of
-commit f4bb8ee with an empty build folder, rebuilt `lsu` and the ECO level
-`lsu_eco` from the RTL to GDS, and ended with exit status 0: **`SIGNOFF
-PASS lsu`** (27 checks passed) and **`SIGNOFF PASS lsu_eco`** (28 passed),
-and the project's own checks (clock, scan shift, four-state reset,
-floorplan and scan targets, SLVT share, planted faults) passed
-([runs/010](runs/010_clean_rebuild.rst)). The lock check has nothing to
-judge in such a clone and passed in the working checkout. Every stage
-database is byte-identical to that of the earlier `make signoff` on commit
-0cb2699 ([runs/008](runs/008_signed_off_layout.rst)), which the figures
-below come from. The flow and RTL of the current commit are those of
-f4bb8ee, and `signoff/pending` is empty.
+**Both levels are signed off, and every target is met.** `make signoff`
+ran in a fresh clone of commit a75371a with an empty build folder, rebuilt
+`lsu` and the ECO level `lsu_eco` from the RTL to GDS, and passed:
+**`SIGNOFF PASS lsu`** (27 checks passed) and **`SIGNOFF PASS lsu_eco`**
+(28 passed), and the project's own checks (clock, scan shift, four-state
+reset, floorplan and scan targets, SLVT share, planted faults) passed. Its
+SLVT clock trunk takes the clock insertion delay to 287.5 ps, within the
+300 ps target ([runs/011](runs/011_clock_target.rst)).
 
-CI (`.ci/run`) passed on clean clones of commits 91a452b and edc2170 (8 passed, 0
-failed).
+Commit 5ef0fdc then changed the ECO's routing round so that it reroutes
+the touched nets and the 4 clock-trunk nets and keeps every other wire. In
+a fresh clone, with the `lsu` stage databases of that run copied in (no
+`lsu` input changed, and make found every stage up to date by content),
+`make signoff` of the intermediate commit 32a5d74 gave **`SIGNOFF PASS
+lsu`** again but failed the ECO level on 5 spacing violations beside the
+trunk, and the ECO level of 5ef0fdc, run as `make signoff` runs it, gave
+**`SIGNOFF PASS lsu_eco`** (28 passed). The `lsu` figures below come from
+the clean rebuild and the ECO figures from that last run. A whole `make
+signoff` of 5ef0fdc from an empty build folder has not been run. The lock
+check has nothing to judge in a clone outside the working checkout, and
+`signoff/pending` is empty.
 
-Open against the specification's targets, not its limits: the clock
-insertion delay is 314.7 ps against the 300 ps target. An SLVT clock trunk
-took it to 287.3 ps on a whole layout, but that layout failed sign-off on the
-slew of one wide net, and so did the next routing with a fanout limit. The
-flow was returned to the signed-off one. A development routing with the
-trunk, the fanout limit and a second design-repair pass met both clock
-targets (287.5 ps, skew 53.4 ps) and passed the sign-off checks that were
-run on it (electrical, slack, clocks, routing), but it has not had a clean
-`make signoff` ([runs/009](runs/009_clock_trunk.rst)).
+CI (`.ci/run`) passed on clean clones of commits 32a5d74 and 5ef0fdc (8
+passed, 0 failed), with an empty HOME.
 
 The first whole `make signoff`, on commit fcbbdde, failed (slack,
 electrical, the floorplan check, and the ECO's routing); the changes that
@@ -51,46 +50,48 @@ the macros' stated power, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1111 ps at SS, 33 ps uncertainty, 5% derate | +14.4 ps setup at SS, +2.9 ps hold at FF (func); shift +5.3 ns setup, +4.6 ps hold; SRAM paths are estimates | sign-off run, runs/008, again in runs/010 |
-| Register-port clock | 5000 ps, asynchronous | met, within the core clock figures above | sign-off run, runs/008 |
-| Throughput | 2.0 operations per cycle | 2.000 | sign-off bench, runs/008 |
-| Load latency | 6 cycles at most | 6 | sign-off bench, runs/008 |
-| Clock insertion | 350 ps at SS, every sink (target 300) | 314.7 ps (extracted); 300 ps target missed by 14.7 ps. 287.3 ps with an SLVT trunk, on a layout that failed slew | clock check, runs/008; runs/009 |
-| Clock skew | 80 ps at SS, every sink (target 60) | 49.3 ps (extracted) | clock check, runs/008 |
-| Clock-pin slew at TT | 60 ps | 35.3 ps (clock check); 31.0 ps (sign-off) | runs/008 |
+| Core clock | 1111 ps at SS, 33 ps uncertainty, 5% derate | +15.6 ps setup at SS, +4.5 ps hold at FF (func); shift +5.29 ns setup, +8.2 ps hold; SRAM paths are estimates | sign-off run, runs/011 |
+| Register-port clock | 5000 ps, asynchronous | met, within the core clock figures above | sign-off run, runs/011 |
+| Throughput | 2.0 operations per cycle | 2.000 | sign-off bench, runs/011 |
+| Load latency | 6 cycles at most | 6 | sign-off bench, runs/011 |
+| Clock insertion | 350 ps at SS, every sink (target 300) | 287.5 ps (extracted) | clock check, runs/011 |
+| Clock skew | 80 ps at SS, every sink (target 60) | 53.4 ps (extracted) | clock check, runs/011 |
+| Clock-pin slew at TT | 60 ps | 35.3 ps (clock check); 32.2 ps (sign-off) | runs/011 |
 | Starting utilization | 53% | 52.9% (core 96.66 x 193.32 um) | trial placement, runs/002 |
-| Final utilization | | 62.8% with the macros (6,864 um2 of cells, 4,762 um2 of macros) | sign-off run, runs/008 |
-| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 340,724 um | route stage and sign-off run, runs/008 |
-| DRC | kit deck clean | 0 judged markers in 40 sampled windows | sign-off run, runs/008 |
-| Static IR drop | 3% per rail | 0.69% (4.8 mV) at 95.19 mW (estimates, macro power as stated) | sign-off run, runs/008 |
-| SLVT share | 28% of cells at most | 0.5% (220 of 43,042) | SLVT check, runs/008 |
-| Placed cells | about 48,000 (estimate) | 43,042 placed cells | sign-off run, runs/008 |
-| Scan | 16 chains, 15 on clk within 10% | 15 x 466 on clk, 76 on rp_clk; shift passes on the final netlist | scan and floorplan checks, runs/008 |
-| Line and branch coverage | 90% | 100% lines, 98.6% branches | sign-off coverage, runs/008 |
-| Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 | sign-off mutants, runs/008 |
-| ECO | under 1% of instances, pins, outline and macros kept | 0.093% (20 added, 14 rewired); frozen check passed | ECO sign-off run, runs/008 |
+| Final utilization | | 63.2% with the macros (6,936 um2 of cells, 4,762 um2 of macros) | sign-off run, runs/011 |
+| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 343,088 um | route stage and sign-off run, runs/011 |
+| DRC | kit deck clean | 0 judged markers in 40 sampled windows | sign-off run, runs/011 |
+| Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.18 mW (estimates, macro power as stated) | sign-off run, runs/011 |
+| SLVT share | 28% of cells at most | 0.6% (243 of 43,331) | SLVT check, runs/011 |
+| Placed cells | about 48,000 (estimate) | 43,331 placed cells | sign-off run, runs/011 |
+| Scan | 16 chains, 15 on clk within 10% | 15 x 466 on clk, 76 on rp_clk; shift passes on the final netlist | scan and floorplan checks, runs/011 |
+| Line and branch coverage | 90% | 100% lines, 98.6% branches | sign-off coverage, runs/011 |
+| Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 | sign-off mutants, runs/011 |
+| ECO | under 1% of instances, pins, outline and macros kept | 0.092% (20 added, 14 rewired); frozen check passed; clock insertion 294.5 ps, skew 52.1 ps | ECO sign-off run, runs/011 |
 
 ### ECO
 
 `make eco` added 20 cells (14 parity terms, 6 size-bit buffers) in front of
 the 14 changed result-parity registers, with every start cell locked in
-place, and routed every net again along its guide: 0 router violations,
-setup +10.0 ps at SS and hold +3.6 ps at FF after extraction, no Vt swap
-needed. The ECO netlist equals the patched synthesized netlist register by
+place, and rerouted the 40 touched nets and the 4 clock-trunk nets: 0
+router violations, setup +16.7 ps at SS and hold +4.4 ps at FF after
+extraction, no Vt swap needed. The router also moved the wires of 9
+neighbouring nets, so 33 existing nets have new wires (53 rerouted nets by
+the sign-off command's count, against 20,291 when the ECO rerouted every
+wire). The ECO netlist equals the patched synthesized netlist register by
 register, the patched testbench passes (11 runs) and `signoff run
-signoff/lsu_eco.toml` gives `SIGNOFF PASS` (29 passed, frozen included:
-ports, pins, pin order, outline, clock tree and placement kept), with
-`eco_instance_change_pct` 0.093 against the 0.99 bar. See
-[doc/eco.rst](doc/eco.rst).
+signoff/lsu_eco.toml` gives `SIGNOFF PASS` (frozen included: ports, pins,
+pin order, outline, clock tree and placement kept) with setup +15.0 ps at
+SS and hold +4.4 ps at FF, and `eco_instance_change_pct` 0.092 against the
+0.99 bar. See [doc/eco.rst](doc/eco.rst).
 
 Known weaknesses: two mutant survivors that no interface-legal stimulus
-tells apart (listed in runs/008); the DRC deck judges 40 sampled windows of
-200; the SRAM timing views are typical only; the kit has no LVS deck and no
-antenna rules; the ECO reroutes every wire, because this detailed router
-cannot resume a routed database read from disk; extracted slew on wide nets
-of 60 to 120 loads can run well past the global-route estimate (runs/009),
-and the net that failed there has 266 ps against the 320 ps limit on the
-signed-off layout.
+tells apart (listed in runs/008 and again in runs/011); the DRC deck judges
+40 sampled windows of 200; the SRAM timing views are typical only; the kit
+has no LVS deck and no antenna rules; extracted slew on wide nets can run
+well past the global-route estimate (runs/009), so the route stage splits
+nets of over 64 loads, and the worst slew at sign-off is 269.8 ps against
+the 320 ps limit.
 
 `DIR_WAYS` is 8. The RTL is frozen, with the outline that the first
 full-size synthesis gave at 53% utilization: core 96.66 x 193.32 um, die
