@@ -185,9 +185,9 @@ followed. The ECO level failed sign-off on routing::
 
 ``net2678`` and ``net2736`` are touched nets, and ``clock_north_1`` is a tap
 net of the trunk, whose non-default rule is three times the width on M6 and
-M7. The router had reported 0 violations, so it took the kept trunk wires at
-the default width and put the new wires within the wide-wire spacing of
-them. Commit 5ef0fdc therefore destroys the wires of the 4 nets with the
+M7. The router had reported 0 violations, which shows that it took the
+kept trunk wires at the default width and put the new wires within the
+wide-wire spacing of them. Commit 5ef0fdc therefore destroys the wires of the 4 nets with the
 trunk rule as well, and the router routes them along their guides with the
 rule.
 
@@ -207,8 +207,9 @@ with ``--record``) then ran on commit 5ef0fdc in the same clone, on the same
 Against the signed-off ``lsu`` DEF, the wires of 33 existing nets differ:
 the 20 touched nets, the 4 trunk nets and 9 neighbours, 2 of them clock
 nets of the gate groups (``clock_north_gates_2``, ``clock_south_gates_0``).
-The sign-off command counts 53 rerouted nets. The project's clock check,
-run by hand on the ECO database and its SPEF, passed::
+The sign-off command counts 53 rerouted nets. ``make signoff`` runs the
+project's own checks on ``lsu`` alone. The clock check, run by hand on the
+ECO database and its SPEF, passed::
 
    check_clock: clk: insertion at SS 294.5 ps (limit 350), at u_fill.wr_dir_word[68]_reg/CLK
    check_clock: clk: skew at SS 52.1 ps (limit 80), earliest 242.5 ps at u_pipe0.u_align.result_replay_reg/CLK

@@ -91,7 +91,9 @@ tells apart (listed in runs/008 and again in runs/011); the DRC deck judges
 has no LVS deck and no antenna rules; extracted slew on wide nets can run
 well past the global-route estimate (runs/009), so the route stage splits
 nets of over 64 loads, and the worst slew at sign-off is 269.8 ps against
-the 320 ps limit.
+the 320 ps limit; `make signoff` runs the project's own checks on `lsu`
+alone, and the clock check of the ECO database (294.5 ps, skew 52.1 ps) was
+run by hand (runs/011).
 
 `DIR_WAYS` is 8. The RTL is frozen, with the outline that the first
 full-size synthesis gave at 53% utilization: core 96.66 x 193.32 um, die
