@@ -37,8 +37,9 @@ signoff` of 5ef0fdc from an empty build folder has not been run. The lock
 check has nothing to judge in a clone outside the working checkout, and
 `signoff/pending` is empty.
 
-CI (`.ci/run`) passed on clean clones of commits 32a5d74 and 5ef0fdc (8
-passed, 0 failed), with an empty HOME.
+CI (`.ci/run`) passed on clean clones of commits 32a5d74, 5ef0fdc and
+65ec2c1 (8 passed, 0 failed), with an empty HOME. Later commits change
+records and the README only.
 
 The first whole `make signoff`, on commit fcbbdde, failed (slack,
 electrical, the floorplan check, and the ECO's routing); the changes that
