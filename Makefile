@@ -170,6 +170,7 @@ ci:
 	exit $$failed
 
 # Whole flow to GDS, the sign-off command and the project's own checks on the final layout, then the ECO level
+# with the sign-off command and the same checks on the ECO database
 # Both sign-off runs record their figures in runs/signoff.csv, which is committed after a whole run.
 signoff: gds
 	@failed=0; \
@@ -182,6 +183,8 @@ signoff: gds
 	tail -n 60 $(LOGS)/signoff.log; \
 	if ECO_RECORD=--record $(MAKE) --no-print-directory eco eco-bench eco-signoff; then echo "signoff: lsu_eco passed"; \
 	else echo "signoff: lsu_eco failed"; failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory eco-checks; then echo "signoff: eco-checks passed"; \
+	else echo "signoff: eco-checks failed"; failed=$$((failed + 1)); fi; \
 	exit $$failed
 
 # Hand-off views of a routed build: LEF, netlist, constraints by mode, SPEF, GDS and a timing model

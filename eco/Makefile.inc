@@ -6,7 +6,7 @@ ECO_SOURCES := rtl tb models design.json
 ECO_PATCHES := eco/extension_parity.patch eco/extension_parity_tb.patch
 FROZEN_BUILD := build/lsu
 
-.PHONY: eco-src eco-bench eco-bench-frozen eco-synth eco-compare eco eco-signoff
+.PHONY: eco-src eco-bench eco-bench-frozen eco-synth eco-compare eco eco-signoff eco-checks
 
 # Copy the sources and apply both patches
 # The copy gets build/tb as a link to $(ECO_BUILD)/tb, so that its own tb/run.sh builds there.
@@ -99,6 +99,30 @@ eco-signoff:
 	@mkdir -p $(ECO_LOGS)
 	@signoff run signoff/lsu_eco.toml -j $(THREADS) $(ECO_RECORD) > $(ECO_LOGS)/signoff.log 2>&1; \
 	status=$$?; tail -n 40 $(ECO_LOGS)/signoff.log; exit $$status
+
+# The project's own checks on the ECO database that make eco built: clock tree, scan shift,
+# SLVT share, four-state reset and floorplan, as make signoff runs them on the frozen layout
+eco-checks:
+	@failed=0; \
+	echo "eco-checks: clock tree, log $(ECO_LOGS)/check_clock.log"; \
+	BUILD_DIR=$(ECO_BUILD) CLOCK_CHECK_DB=$(ECO_BUILD)/6_final.odb CLOCK_CHECK_SPEF=$(ECO_BUILD)/6_final.spef \
+	  $(OPENROAD) scripts/check_clock.tcl > $(ECO_LOGS)/check_clock.log 2>&1 || failed=$$((failed + 1)); \
+	grep "^check_clock:" $(ECO_LOGS)/check_clock.log | grep -v "arrival \|slew " | tail -n 20; \
+	echo "eco-checks: scan shift, log $(ECO_LOGS)/check_scan.log"; \
+	bash scripts/scan_shift_sim.sh $(ECO_BUILD)/6_final.v > $(ECO_LOGS)/check_scan.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 20 $(ECO_LOGS)/check_scan.log; \
+	echo "eco-checks: SLVT share, log $(ECO_LOGS)/check_vt.log"; \
+	CHECK_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(ECO_LOGS)/check_vt.log 2>&1 || failed=$$((failed + 1)); \
+	grep "^check_vt:" $(ECO_LOGS)/check_vt.log; \
+	echo "eco-checks: four-state reset, log $(ECO_LOGS)/check_reset.log"; \
+	bash scripts/reset_x_sim.sh $(ECO_BUILD)/1_synth.v > $(ECO_LOGS)/check_reset.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 5 $(ECO_LOGS)/check_reset.log; \
+	echo "eco-checks: floorplan, log $(ECO_LOGS)/check_floorplan.log"; \
+	BUILD_DIR=$(ECO_BUILD) CHECK_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_LOGS)/check_floorplan.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 30 $(ECO_LOGS)/check_floorplan.log; \
+	if [ $$failed -eq 0 ]; then echo "eco-checks: every check passed"; else echo "eco-checks: $$failed checks failed"; fi; \
+	exit $$failed
 
 # Hand-off views of the ECO database that make eco built
 eco-handoff:
