@@ -205,7 +205,9 @@ Results
 The figures of the placed and globally routed copies come from development
 copies. The routed row is the ECO level of ``make signoff`` (``make eco
 eco-bench eco-signoff``) on commit 5ef0fdc, started from the signed-off
-``build/lsu/6_final.odb``.
+``build/lsu/6_final.odb``. The whole ``make signoff`` of commit 0387edb,
+which also runs the project's own checks on the ECO database (``make
+eco-checks``), gave the same database.
 
 .. list-table::
    :header-rows: 1
@@ -248,4 +250,5 @@ eco-bench eco-signoff``) on commit 5ef0fdc, started from the signed-off
        +176.3 ps (setup) and +82.1 ps (hold). The Vt swap had nothing to
        do.
 
-The sign-off verdict of ``lsu_eco`` is in the run records (runs/011).
+The sign-off verdict of ``lsu_eco`` and the figures of its own checks are
+in the run records (runs/011 and runs/012).

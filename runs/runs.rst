@@ -180,3 +180,13 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 43,351
      - 6,939
+   * - Whole make signoff of the wire-keeping ECO with the own checks at both levels (fresh clone, empty build folder)
+     - 0387edb
+     - GDS, own checks at both levels, SIGNOFF PASS for lsu and for lsu_eco
+     - +15.6 lsu, +15.0 lsu_eco (sign-off)
+     - 0
+     - +4.5 lsu, +4.4 lsu_eco at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,331 lsu, 43,351 lsu_eco
+     - 6,936 lsu, 6,939 lsu_eco

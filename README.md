@@ -16,30 +16,23 @@ in ASAP7 at 900 MHz with 16 SRAM macros (8 x fakeram7_128x64 for the TLBs,
 ## Status
 
 **Both levels are signed off, and every target is met.** `make signoff`
-ran in a fresh clone of commit a75371a with an empty build folder, rebuilt
-`lsu` and the ECO level `lsu_eco` from the RTL to GDS, and passed:
-**`SIGNOFF PASS lsu`** (27 checks passed) and **`SIGNOFF PASS lsu_eco`**
-(28 passed), and the project's own checks (clock, scan shift, four-state
-reset, floorplan and scan targets, SLVT share, planted faults) passed. Its
-SLVT clock trunk takes the clock insertion delay to 287.5 ps, within the
-300 ps target ([runs/011](runs/011_clock_target.rst)).
+ran in a fresh clone of commit 0387edb with an empty build folder, rebuilt
+`lsu` and the ECO level `lsu_eco` from the RTL to GDS, and passed with exit
+status 0: **`SIGNOFF PASS lsu`** (27 checks passed) and **`SIGNOFF PASS
+lsu_eco`** (28 passed), and the project's own checks (clock, scan shift,
+four-state reset, floorplan and scan targets, SLVT share) passed on both
+levels, as did the planted faults
+([runs/012](runs/012_release_rebuild.rst)). Its `lsu` databases are
+byte-identical to those of the clean rebuild of a75371a, whose SLVT clock
+trunk takes the clock insertion delay to 287.5 ps, within the 300 ps target
+([runs/011](runs/011_clock_target.rst)). The ECO reroutes the touched nets
+and the 4 clock-trunk nets and keeps every other wire. The figures below
+come from the 0387edb run. The lock check has nothing to judge in a clone
+outside the working checkout, and `signoff/pending` is empty.
 
-Commit 5ef0fdc then changed the ECO's routing round so that it reroutes
-the touched nets and the 4 clock-trunk nets and keeps every other wire. In
-a fresh clone, with the `lsu` stage databases of that run copied in (no
-`lsu` input changed, and make found every stage up to date by content),
-`make signoff` of the intermediate commit 32a5d74 gave **`SIGNOFF PASS
-lsu`** again but failed the ECO level on 5 spacing violations beside the
-trunk, and the ECO level of 5ef0fdc, run as `make signoff` runs it, gave
-**`SIGNOFF PASS lsu_eco`** (28 passed). The `lsu` figures below come from
-the clean rebuild and the ECO figures from that last run. A whole `make
-signoff` of 5ef0fdc from an empty build folder has not been run. The lock
-check has nothing to judge in a clone outside the working checkout, and
-`signoff/pending` is empty.
-
-CI (`.ci/run`) passed on clean clones of commits 32a5d74, 5ef0fdc and
-65ec2c1 (8 passed, 0 failed), with an empty HOME. Later commits change
-records and the README only.
+CI (`.ci/run`) passed on a clean clone of commit 0387edb (8 passed, 0
+failed), with an empty HOME. Later commits change records and the README
+only.
 
 The first whole `make signoff`, on commit fcbbdde, failed (slack,
 electrical, the floorplan check, and the ECO's routing); the changes that
@@ -51,24 +44,24 @@ the macros' stated power, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1111 ps at SS, 33 ps uncertainty, 5% derate | +15.6 ps setup at SS, +4.5 ps hold at FF (func); shift +5.29 ns setup, +8.2 ps hold; SRAM paths are estimates | sign-off run, runs/011 |
-| Register-port clock | 5000 ps, asynchronous | met, within the core clock figures above | sign-off run, runs/011 |
-| Throughput | 2.0 operations per cycle | 2.000 | sign-off bench, runs/011 |
-| Load latency | 6 cycles at most | 6 | sign-off bench, runs/011 |
-| Clock insertion | 350 ps at SS, every sink (target 300) | 287.5 ps (extracted) | clock check, runs/011 |
-| Clock skew | 80 ps at SS, every sink (target 60) | 53.4 ps (extracted) | clock check, runs/011 |
-| Clock-pin slew at TT | 60 ps | 35.3 ps (clock check); 32.2 ps (sign-off) | runs/011 |
+| Core clock | 1111 ps at SS, 33 ps uncertainty, 5% derate | +15.6 ps setup at SS, +4.5 ps hold at FF (func); shift +5.29 ns setup, +8.2 ps hold; SRAM paths are estimates | sign-off run, runs/012 |
+| Register-port clock | 5000 ps, asynchronous | met, within the core clock figures above | sign-off run, runs/012 |
+| Throughput | 2.0 operations per cycle | 2.000 | sign-off bench, runs/012 |
+| Load latency | 6 cycles at most | 6 | sign-off bench, runs/012 |
+| Clock insertion | 350 ps at SS, every sink (target 300) | 287.5 ps (extracted) | clock check, runs/012 |
+| Clock skew | 80 ps at SS, every sink (target 60) | 53.4 ps (extracted) | clock check, runs/012 |
+| Clock-pin slew at TT | 60 ps | 35.3 ps (clock check); 32.2 ps (sign-off) | runs/012 |
 | Starting utilization | 53% | 52.9% (core 96.66 x 193.32 um) | trial placement, runs/002 |
-| Final utilization | | 63.2% with the macros (6,936 um2 of cells, 4,762 um2 of macros) | sign-off run, runs/011 |
-| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 343,088 um | route stage and sign-off run, runs/011 |
-| DRC | kit deck clean | 0 judged markers in 40 sampled windows | sign-off run, runs/011 |
-| Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.18 mW (estimates, macro power as stated) | sign-off run, runs/011 |
-| SLVT share | 28% of cells at most | 0.6% (243 of 43,331) | SLVT check, runs/011 |
-| Placed cells | about 48,000 (estimate) | 43,331 placed cells | sign-off run, runs/011 |
-| Scan | 16 chains, 15 on clk within 10% | 15 x 466 on clk, 76 on rp_clk; shift passes on the final netlist | scan and floorplan checks, runs/011 |
-| Line and branch coverage | 90% | 100% lines, 98.6% branches | sign-off coverage, runs/011 |
-| Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 | sign-off mutants, runs/011 |
-| ECO | under 1% of instances, pins, outline and macros kept | 0.092% (20 added, 14 rewired); frozen check passed; clock insertion 294.5 ps, skew 52.1 ps | ECO sign-off run, runs/011 |
+| Final utilization | | 63.2% with the macros (6,936 um2 of cells, 4,762 um2 of macros) | sign-off run, runs/012 |
+| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 343,088 um | route stage and sign-off run, runs/012 |
+| DRC | kit deck clean | 0 judged markers in 40 sampled windows | sign-off run, runs/012 |
+| Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.18 mW (estimates, macro power as stated) | sign-off run, runs/012 |
+| SLVT share | 28% of cells at most | 0.6% (243 of 43,331) | SLVT check, runs/012 |
+| Placed cells | about 48,000 (estimate) | 43,331 placed cells | sign-off run, runs/012 |
+| Scan | 16 chains, 15 on clk within 10% | 15 x 466 on clk, 76 on rp_clk; shift passes on the final netlist | scan and floorplan checks, runs/012 |
+| Line and branch coverage | 90% | 100% lines, 98.6% branches | sign-off coverage, runs/012 |
+| Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 | sign-off mutants, runs/012 |
+| ECO | under 1% of instances, pins, outline and macros kept | 0.092% (20 added, 14 rewired); frozen check passed; clock insertion 294.5 ps, skew 52.1 ps | ECO sign-off run, runs/012 |
 
 ### ECO
 
@@ -87,14 +80,12 @@ SS and hold +4.4 ps at FF, and `eco_instance_change_pct` 0.092 against the
 0.99 bar. See [doc/eco.rst](doc/eco.rst).
 
 Known weaknesses: two mutant survivors that no interface-legal stimulus
-tells apart (listed in runs/008 and again in runs/011); the DRC deck judges
+tells apart (listed in runs/008 and again in runs/011 and runs/012); the DRC deck judges
 40 sampled windows of 200; the SRAM timing views are typical only; the kit
 has no LVS deck and no antenna rules; extracted slew on wide nets can run
 well past the global-route estimate (runs/009), so the route stage splits
 nets of over 64 loads, and the worst slew at sign-off is 269.8 ps against
-the 320 ps limit; `make signoff` runs the project's own checks on `lsu`
-alone, and the clock check of the ECO database (294.5 ps, skew 52.1 ps) was
-run by hand (runs/011).
+the 320 ps limit.
 
 `DIR_WAYS` is 8. The RTL is frozen, with the outline that the first
 full-size synthesis gave at 53% utilization: core 96.66 x 193.32 um, die
@@ -122,8 +113,9 @@ build folder)
 builds the design to GDS (`make gds`: synthesis, floorplan, placement, clock
 tree, routing, finish with the Vt swap, GDS stream), runs the project's own
 checks on the final layout and their planted faults, then `signoff run
-signoff/lsu.toml --record`, and then the ECO level (`make eco eco-bench
-eco-signoff`). It fails when any of them fails. Each stage is redone only
+signoff/lsu.toml --record`, then the ECO level (`make eco eco-bench
+eco-signoff`) and the same own checks on the ECO database (`make
+eco-checks`). It fails when any of them fails. Each stage is redone only
 when the content of its inputs changes. The flow runs at eight threads
 (`THREADS` in the Makefile), at which it repeats exactly.
 
