@@ -112,6 +112,5 @@ Report lines of the ECO level (``lsu_eco/logs/eco.log``,
 The sign-off command's notes are those of runs/011. Its DRC judged 40 of
 the die's 200 windows at both levels, and the two mutant survivors of
 runs/008 survived again. The lock check had nothing to judge in a clone
-outside the working checkout. The hand-off views were not written again in
-this clone, because both databases equal those from which ``make handoff``
-and ``make eco-handoff`` wrote them in runs/011.
+outside the working checkout. ``make handoff eco-handoff`` then wrote the
+views of both levels in the same clone, with exit status 0.

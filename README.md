@@ -30,8 +30,8 @@ and the 4 clock-trunk nets and keeps every other wire. The figures below
 come from the 0387edb run. The lock check has nothing to judge in a clone
 outside the working checkout, and `signoff/pending` is empty.
 
-CI (`.ci/run`) passed on a clean clone of commit 0387edb (8 passed, 0
-failed), with an empty HOME. Later commits change records and the README
+CI (`.ci/run`) passed on clean clones of commits 0387edb and ff659a6 (8
+passed, 0 failed), with an empty HOME. Later commits change records and the README
 only.
 
 The first whole `make signoff`, on commit fcbbdde, failed (slack,
