@@ -114,3 +114,49 @@ the die's 200 windows at both levels, and the two mutant survivors of
 runs/008 survived again. The lock check had nothing to judge in a clone
 outside the working checkout. ``make handoff eco-handoff`` then wrote the
 views of both levels in the same clone, with exit status 0.
+
+Further DRC draws
+-----------------
+
+The sign-off command's DRC runs the deck on 40 of the die's 200 windows of
+about 10 um, and ``--seed`` draws another 40. On the databases of this
+run, ``signoff run signoff/lsu.toml --only drc --seed N`` ran for seeds 1
+to 5, and ``signoff run signoff/lsu_eco.toml --only drc --seed 1`` once,
+each at four threads in its own output folder. Every draw passed with 0
+judged markers (``drc_violations=0``), and the GDS matched the database in
+each. The windows were counted by the centre of each window GDS's shapes
+on a 9.88 um grid: the six draws on ``lsu`` covered 120 distinct windows of
+the 200, and the two on ``lsu_eco`` 68. The other windows of each level
+were not judged by the deck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and seed
+     - Judged markers
+     - Stock markers, not judged
+   * - ``lsu``, sign-off run
+     - 0
+     - 36,464
+   * - ``lsu``, seed 1
+     - 0
+     - 32,029
+   * - ``lsu``, seed 2
+     - 0
+     - 31,359
+   * - ``lsu``, seed 3
+     - 0
+     - 35,878
+   * - ``lsu``, seed 4
+     - 0
+     - 32,901
+   * - ``lsu``, seed 5
+     - 0
+     - 32,207
+   * - ``lsu_eco``, sign-off run
+     - 0
+     - 36,481
+   * - ``lsu_eco``, seed 1
+     - 0
+     - 32,033
+
