@@ -121,12 +121,12 @@ Further DRC draws
 The sign-off command's DRC runs the deck on 40 of the die's 200 windows of
 about 10 um, and ``--seed`` draws another 40. On the databases of this
 run, ``signoff run signoff/lsu.toml --only drc --seed N`` ran for seeds 1
-to 5, and ``signoff run signoff/lsu_eco.toml --only drc --seed 1`` once,
-each at four threads in its own output folder. Every draw passed with 0
+to 6, and ``signoff run signoff/lsu_eco.toml --only drc --seed N`` for seeds
+1 and 2, each at three or four threads in its own output folder. Every draw passed with 0
 judged markers (``drc_violations=0``), and the GDS matched the database in
 each. The windows were counted by the centre of each window GDS's shapes
-on a 9.88 um grid: the six draws on ``lsu`` covered 120 distinct windows of
-the 200, and the two on ``lsu_eco`` 68. The other windows of each level
+on a 9.88 um grid: the seven draws on ``lsu`` covered 127 distinct windows
+of the 200, and the three on ``lsu_eco`` 91. The other windows of each level
 were not judged by the deck.
 
 .. list-table::
@@ -153,10 +153,16 @@ were not judged by the deck.
    * - ``lsu``, seed 5
      - 0
      - 32,207
+   * - ``lsu``, seed 6
+     - 0
+     - 32,482
    * - ``lsu_eco``, sign-off run
      - 0
      - 36,481
    * - ``lsu_eco``, seed 1
      - 0
      - 32,033
+   * - ``lsu_eco``, seed 2
+     - 0
+     - 31,361
 

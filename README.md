@@ -30,8 +30,8 @@ and the 4 clock-trunk nets and keeps every other wire. The figures below
 come from the 0387edb run. The lock check has nothing to judge in a clone
 outside the working checkout, and `signoff/pending` is empty.
 
-CI (`.ci/run`) passed on clean clones of commits 0387edb and ff659a6 (8
-passed, 0 failed), with an empty HOME. Later commits change records and the README
+CI (`.ci/run`) passed on clean clones of commits 0387edb, ff659a6 and
+7e6867e (8 passed, 0 failed), with an empty HOME. Later commits change records and the README
 only.
 
 The first whole `make signoff`, on commit fcbbdde, failed (slack,
@@ -54,7 +54,7 @@ the macros' stated power, so those are estimates.
 | Starting utilization | 53% | 52.9% (core 96.66 x 193.32 um) | trial placement, runs/002 |
 | Final utilization | | 63.2% with the macros (6,936 um2 of cells, 4,762 um2 of macros) | sign-off run, runs/012 |
 | Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 343,088 um | route stage and sign-off run, runs/012 |
-| DRC | kit deck clean | 0 judged markers in 40 sampled windows; 0 in 120 distinct windows over six draws | sign-off run and seeded draws, runs/012 |
+| DRC | kit deck clean | 0 judged markers in 40 sampled windows; 0 in 127 distinct windows over seven draws | sign-off run and seeded draws, runs/012 |
 | Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.18 mW (estimates, macro power as stated) | sign-off run, runs/012 |
 | SLVT share | 28% of cells at most | 0.6% (243 of 43,331) | SLVT check, runs/012 |
 | Placed cells | about 48,000 (estimate) | 43,331 placed cells | sign-off run, runs/012 |
@@ -81,8 +81,8 @@ SS and hold +4.4 ps at FF, and `eco_instance_change_pct` 0.092 against the
 
 Known weaknesses: two mutant survivors that no interface-legal stimulus
 tells apart (listed in runs/008 and again in runs/011 and runs/012); each sign-off run's DRC
-judges 40 sampled windows of 200, and six draws on `lsu` (the sign-off run
-and five more seeds) judged 120 distinct windows with 0 markers, so 80 were
+judges 40 sampled windows of 200, and seven draws on `lsu` (the sign-off run
+and six more seeds) judged 127 distinct windows with 0 markers, so 73 were
 never judged (runs/012); the SRAM timing views are typical only; the kit
 has no LVS deck and no antenna rules; extracted slew on wide nets can run
 well past the global-route estimate (runs/009), so the route stage splits
