@@ -558,7 +558,8 @@ RTL freeze
 ----------
 
 The RTL is frozen from the commit that fixes this outline. The core is
-96.66 x 193.32 um and the die 98.82 x 197.64 um, and both stay as they are.
+96.66 x 193.32 um (18,686 um2) and the die 98.82 x 197.64 um (19,531 um2),
+and both stay as they are.
 A later change to the RTL needs a reason from a report, a review or a
 failing test, and is recorded in the run table.
 

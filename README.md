@@ -90,8 +90,8 @@ nets of over 64 loads, and the worst slew at sign-off is 269.8 ps against
 the 320 ps limit.
 
 `DIR_WAYS` is 8. The RTL is frozen, with the outline that the first
-full-size synthesis gave at 53% utilization: core 96.66 x 193.32 um, die
-98.82 x 197.64 um. Later RTL changes need a reason from a report, a review or
+full-size synthesis gave at 53% utilization: core 96.66 x 193.32 um
+(18,686 um2), die 98.82 x 197.64 um (19,531 um2). Later RTL changes need a reason from a report, a review or
 a failing test.
 
 ## Running
