@@ -127,7 +127,9 @@ judged markers (``drc_violations=0``), and the GDS matched the database in
 each. The windows were counted by the centre of each window GDS's shapes
 on a 9.88 um grid: the seven draws on ``lsu`` covered 127 distinct windows
 of the 200, and the three on ``lsu_eco`` 91. The other windows of each level
-were not judged by the deck.
+were not judged by the deck. (runs/013 counts the windows by the span of
+their routing shapes instead, which gives 128 for the seven ``lsu`` draws
+and 91 for the three ``lsu_eco`` draws, and extends the draws.)
 
 .. list-table::
    :header-rows: 1

@@ -190,3 +190,13 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 43,331 lsu, 43,351 lsu_eco
      - 6,936 lsu, 6,939 lsu_eco
+   * - Seeded DRC draws on the databases of the row above (runs/013)
+     - 0387edb
+     - DRC only: 37 seeds on lsu and 24 on lsu_eco
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged in every draw; 175 of 200 windows judged on lsu, 168 on lsu_eco
+     - 43,331 lsu, 43,351 lsu_eco
+     - 6,936 lsu, 6,939 lsu_eco

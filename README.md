@@ -54,7 +54,7 @@ the macros' stated power, so those are estimates.
 | Starting utilization | 53% | 52.9% (core 96.66 x 193.32 um) | trial placement, runs/002 |
 | Final utilization | | 63.2% with the macros (6,936 um2 of cells, 4,762 um2 of macros) | sign-off run, runs/012 |
 | Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 343,088 um | route stage and sign-off run, runs/012 |
-| DRC | kit deck clean | 0 judged markers in 40 sampled windows; 0 in 127 distinct windows over seven draws | sign-off run and seeded draws, runs/012 |
+| DRC | kit deck clean | 0 judged markers in 40 sampled windows; 0 in 175 of the 200 windows over 38 draws (`lsu`), 0 in 168 over 25 draws (`lsu_eco`) | sign-off run (runs/012) and seeded draws (runs/013) |
 | Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.18 mW (estimates, macro power as stated) | sign-off run, runs/012 |
 | SLVT share | 28% of cells at most | 0.6% (243 of 43,331) | SLVT check, runs/012 |
 | Placed cells | about 48,000 (estimate) | 43,331 placed cells | sign-off run, runs/012 |
@@ -81,9 +81,10 @@ SS and hold +4.4 ps at FF, and `eco_instance_change_pct` 0.092 against the
 
 Known weaknesses: two mutant survivors that no interface-legal stimulus
 tells apart (listed in runs/008 and again in runs/011 and runs/012); each sign-off run's DRC
-judges 40 sampled windows of 200, and seven draws on `lsu` (the sign-off run
-and six more seeds) judged 127 distinct windows with 0 markers, so 73 were
-never judged (runs/012); the SRAM timing views are typical only; the kit
+judges 40 sampled windows of 200; 38 draws on `lsu` (the sign-off run and
+37 seeds) judged 175 distinct windows with 0 markers, and the 25 never
+judged lie mostly over the SRAM macros, 22 of them with at most one logic
+cell, while 25 draws on `lsu_eco` judged 168 (runs/013); the SRAM timing views are typical only; the kit
 has no LVS deck and no antenna rules; extracted slew on wide nets can run
 well past the global-route estimate (runs/009), so the route stage splits
 nets of over 64 loads, and the worst slew at sign-off is 269.8 ps against
@@ -144,7 +145,7 @@ SLVT share).
 | model/ | Murphi protocol models |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stage scripts |
-| scripts/ | the project's own checks (scan shift, four-state reset, clock, floorplan, constraints) and the hand-off note |
+| scripts/ | the project's own checks (scan shift, four-state reset, clock, floorplan, constraints), the hand-off note and the count of DRC windows judged |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | plan, interface, integration notes, review table, protocol models |
 | runs/ | run table and records |
