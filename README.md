@@ -31,7 +31,8 @@ come from the 0387edb run. The lock check has nothing to judge in a clone
 outside the working checkout, and `signoff/pending` is empty.
 
 CI (`.ci/run`) passed on clean clones of commits 0387edb, ff659a6,
-7e6867e, 2ac6003 and 34fb08e (8 passed, 0 failed), with an empty HOME.
+7e6867e, 2ac6003, 34fb08e and 07fcc50 (8 passed, 0 failed), with an empty
+HOME.
 Commits after 0387edb change records, documents and the DRC window count
 (`scripts/drc_windows.py`), not the design or the flow.
 
