@@ -90,3 +90,8 @@ min = 2.0
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 19531
