@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(KIT) flow/floorplan.tcl flow/pdn.tcl flo
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(KIT) flow/place.tcl flow/scan_stitch.tcl $(SDC)
 CTS_INPUTS = $(BUILD)/3_place.odb $(KIT) flow/cts.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD)/4_cts.odb $(KIT) flow/route.tcl $(SDC)
-FINISH_INPUTS = $(BUILD)/5_route.odb $(KIT) flow/finish.tcl flow/vt_swap.tcl $(SDC)
+FINISH_INPUTS = $(BUILD)/5_route.odb $(KIT) flow/finish.tcl flow/hold_eco.tcl flow/vt_swap.tcl $(SDC)
 GDS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/stream_gds.py
 
 
@@ -76,10 +76,11 @@ cts: place
 route: cts
 	$(call stage,5_route,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),$(OPENROAD_VERSION),$(OPENROAD) flow/route.tcl)
 
-# Filler, final database, netlist, DEF and extracted timing, then the threshold-voltage swap that
-# repairs the last setup misses on the routed database without moving a cell or a wire
+# Filler, final database, netlist, DEF and extracted timing, then the hold repair in both modes on the
+# extracted parasitics, which buffers and reroutes only the endpoints below its margin, and the
+# threshold-voltage swap that repairs the last setup misses without moving a cell or a wire
 finish: route
-	$(call stage,6_final,$(BUILD)/6_final.odb,$(FINISH_INPUTS),$(OPENROAD_VERSION),$(OPENROAD) flow/finish.tcl && $(OPENROAD) flow/vt_swap.tcl)
+	$(call stage,6_final,$(BUILD)/6_final.odb,$(FINISH_INPUTS),$(OPENROAD_VERSION),$(OPENROAD) flow/finish.tcl && $(OPENROAD) flow/hold_eco.tcl && $(OPENROAD) flow/vt_swap.tcl)
 
 # GDS from the final DEF with the platform's layer map
 gds: finish

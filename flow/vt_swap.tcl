@@ -2,13 +2,17 @@
 #
 # Repairs the last setup misses at SS after extraction without touching placement or routing. Each
 # logic cell on a failing path that is LVT is swapped for its SLVT twin, which has the same footprint
-# and pins, so the routed wires and the extracted parasitics stay valid. A pass that would break hold
-# at either corner is undone. The script changes nothing when setup is met.
+# and pins, so the routed wires and the extracted parasitics stay valid. A pass that would take hold
+# at either corner, in either mode, below the 10 ps that the hold repair leaves for chip-level timing
+# (or below its value before the swap, where that is lower) is undone. The script changes nothing
+# when setup is met.
 #
 # Inputs: BUILD_DIR/6_final.odb and BUILD_DIR/6_final.spef. Outputs: 6_final.odb, .v and .def again when
 # a cell was swapped, and reports/final_vt_swap.rpt in every case.
 
+set shift_timing 1
 source [file join [file dirname [info script]] openroad_setup.tcl]
+set shift_sdc $repo_dir/constraints/shift.sdc
 set start_time [clock seconds]
 
 proc progress {message} {
@@ -64,9 +68,21 @@ set line [slack_line "before"]
 puts $report $line
 progress $line
 
+# Worst hold of the shift mode at both corners, with the functional mode read again afterwards
+proc shift_hold_ps {} {
+  global shift_sdc func_sdc
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  set hold [expr {min([slack_ps ss min], [slack_ps ff min])}]
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  return $hold
+}
+
 set swapped {}
-set hold_floor_ss [expr {min(0.0, [slack_ps ss min])}]
-set hold_floor_ff [expr {min(0.0, [slack_ps ff min])}]
+set hold_floor_ss [expr {min(10.0, [slack_ps ss min])}]
+set hold_floor_ff [expr {min(10.0, [slack_ps ff min])}]
+set hold_floor_shift [expr {min(10.0, [shift_hold_ps])}]
 for {set pass 1} {$pass <= 8 && [slack_ps ss max] < 0.0} {incr pass} {
   set pass_swaps {}
   set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
@@ -90,7 +106,7 @@ for {set pass 1} {$pass <= 8 && [slack_ps ss max] < 0.0} {incr pass} {
     progress "pass $pass: [llength $paths] failing paths, nothing left to swap"
     break
   }
-  if {[slack_ps ss min] < $hold_floor_ss || [slack_ps ff min] < $hold_floor_ff} {
+  if {[slack_ps ss min] < $hold_floor_ss || [slack_ps ff min] < $hold_floor_ff || [shift_hold_ps] < $hold_floor_shift} {
     dict for {name item} $pass_swaps {
       lassign $item inst old
       $inst swapMaster [[ord::get_db] findMaster $old]

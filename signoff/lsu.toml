@@ -73,3 +73,11 @@ reason = "the four-phase request and acknowledge levels each pass a two-flop syn
 scheme = "qualified"
 from = ["u_rp_bridge.request_write_reg", "u_rp_bridge.request_addr*", "u_rp_bridge.request_wdata*", "u_regs.read_data*"]
 reason = "the request fields are held while the request level is high, and the read data is held from the access until the next one, so each is used only after its qualifying level has passed a synchronizer"
+
+# Hold margin for chip-level timing
+# Chip-level timing of a flat top reads hold inside a block 4 to 6 ps worse than the block's own run,
+# so the block keeps at least 10 ps of hold in every mode and corner (the flow's hold repair on the
+# routed database aims at 18 ps).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -85,3 +85,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 figure = "eco_instance_change_pct"
 value = "100.0 * (2 * cells_added + cells_resized + cells_removed + cells_moved) / placed_cells"
 max = 0.99
+
+# Hold margin for chip-level timing
+# Chip-level timing of a flat top reads hold inside a block 4 to 6 ps worse than the block's own run,
+# so the block keeps at least 10 ps of hold in every mode and corner (the flow's hold repair on the
+# routed database aims at 18 ps).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
