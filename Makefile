@@ -25,7 +25,7 @@ FINISH_INPUTS = $(BUILD)/5_route.odb $(KIT) flow/finish.tcl flow/hold_eco.tcl fl
 GDS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/stream_gds.py
 
 
-.PHONY: all synth floorplan place cts route finish gds handoff check-clock ci check-constraints check-floorplan check-reset check-scan check-vt faults early signoff bench model clean
+.PHONY: all synth floorplan place cts route finish gds handoff check-handoff check-clock ci check-constraints check-floorplan check-reset check-scan check-vt faults early signoff bench model clean
 
 all: place
 
@@ -202,12 +202,24 @@ define handoff_views
 	  fi; \
 	done; \
 	python3 scripts/handoff_note.py build/signoff/$(2)/report.json $(1)/handoff $(2) || failed=1; \
-	ls -l $(1)/handoff; \
+	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(1)/handoff || failed=1; \
 	exit $$failed
 endef
 
 handoff: gds
 	$(call handoff_views,$(BUILD),lsu)
+
+# Every hand-off view of HANDOFF_DIR is written and not empty
+HANDOFF_VIEWS := erromango_lsu.gds erromango_lsu.lef erromango_lsu.v erromango_lsu.spef \
+  erromango_lsu_func.sdc erromango_lsu_shift.sdc erromango_lsu_ss.lib erromango_lsu_tt.lib erromango_lsu_ff.lib NOTE.txt
+check-handoff:
+	@test -n "$(HANDOFF_DIR)" || { echo "check-handoff: HANDOFF_DIR is not set"; exit 1; }
+	@failed=0; \
+	for file in $(HANDOFF_VIEWS); do \
+	  if [ -s $(HANDOFF_DIR)/$$file ]; then echo "check-handoff: $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) bytes"; \
+	  else echo "check-handoff: FAIL $$file was not written"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # Testbench runs
 bench:

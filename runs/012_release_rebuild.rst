@@ -124,12 +124,9 @@ run, ``signoff run signoff/lsu.toml --only drc --seed N`` ran for seeds 1
 to 6, and ``signoff run signoff/lsu_eco.toml --only drc --seed N`` for seeds
 1 and 2, each at three or four threads in its own output folder. Every draw passed with 0
 judged markers (``drc_violations=0``), and the GDS matched the database in
-each. The windows were counted by the centre of each window GDS's shapes
-on a 9.88 um grid: the seven draws on ``lsu`` covered 127 distinct windows
-of the 200, and the three on ``lsu_eco`` 91. The other windows of each level
-were not judged by the deck. (runs/013 counts the windows by the span of
-their routing shapes instead, which gives 128 for the seven ``lsu`` draws
-and 91 for the three ``lsu_eco`` draws, and extends the draws.)
+each. The sign-off command's own note on its sample is "the deck ran on 40 of
+the die's 200 windows; --seed draws others". More seeded draws are in
+runs/013.
 
 .. list-table::
    :header-rows: 1

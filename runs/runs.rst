@@ -197,6 +197,6 @@ hold repair and is not a target at that stage.
      - n/a
      - n/a
      - n/a
-     - 0 judged in every draw; 175 of 200 windows judged on lsu, 168 on lsu_eco
+     - 0 judged in every draw (the command samples 40 of 200 windows a draw)
      - 43,331 lsu, 43,351 lsu_eco
      - 6,936 lsu, 6,939 lsu_eco

@@ -1,0 +1,52 @@
+# Worst paths of a sign-off run, with their cell and wire delay, for the run record
+#
+# Reads the database and the extracted parasitics that a sign-off run wrote (OUT/layout/final.odb and
+# OUT/parasitics/CORNER.spef) with the committed constraints of one mode, and prints one
+# writes the worst paths of one mode, corner and side to REPORT with the input pins shown, for
+# scripts/timing_paths.py to summarize.
+#
+# Environment: SIGNOFF_OUT (the run's folder), MODE (func or shift), CORNER (SS or FF), SIDE (max for
+# setup or min for hold), GROUP (path group, default clk), COUNT (default 5) and REPORT.
+# Usage: openroad -exit -no_init scripts/timing_paths.tcl
+
+set shift_timing 1
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow openroad_setup.tcl]
+
+proc fail {message} {
+  puts "timing_paths: FAIL: $message"
+  exit 1
+}
+
+foreach name {SIGNOFF_OUT MODE CORNER SIDE REPORT} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set out [file normalize $::env(SIGNOFF_OUT)]
+set mode $::env(MODE)
+set corner [string tolower $::env(CORNER)]
+set side $::env(SIDE)
+set group [expr {[info exists ::env(GROUP)] ? $::env(GROUP) : "clk"}]
+set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 5}]
+set database $out/layout/final.odb
+set spef $out/parasitics/[string toupper $corner].spef
+foreach file [list $database $spef $repo_dir/constraints/$mode.sdc] {
+  if {![file exists $file]} {
+    fail "$file does not exist"
+  }
+}
+
+load_design $database
+set ::clock_tree_built 1
+read_sdc $repo_dir/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $spef
+
+# The path report with input pins: the delay on an input pin is its net's, on an output pin its cell's.
+set report $::env(REPORT)
+report_checks -path_delay $side -scenes $corner -group_path_count $count -endpoint_path_count 1 \
+  -path_group $group -fields {input_pins fanout capacitance slew} -digits 4 > $report
+if {![regexp {Startpoint: } [exec cat $report]]} {
+  fail "no $side path in group $group of mode $mode at $corner"
+}
+puts "timing_paths: wrote $report"
