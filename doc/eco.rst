@@ -238,17 +238,19 @@ eco-checks``), gave the same database.
      - Equal, register by register, on both copies. The placed netlist
        before the ECO differs in the 14 changed registers.
 
-   * - Signed-off routed database (``6_final.odb``)
-     - 20 added, 14 changed, 0.078% of 43,367 cells without fill and
-       taps (0.013% of 260,603 instances). Detailed routing of the 20
-       touched nets that had wires, the 20 new nets and the 4 trunk nets
-       took 707 s at eight threads and left 0 violations, and the wires
-       of 33 existing nets differ from the start database. Extracted,
-       through a SPEF per corner: worst setup slack at SS +16.2 ps before
-       and +16.7 ps after, worst hold slack at FF +4.5 ps before and
-       +4.4 ps after. Slack at the changed registers is at least
-       +176.3 ps (setup) and +82.1 ps (hold). The Vt swap had nothing to
+   * - Signed-off routed database (``6_final.odb``), the ``make signoff``
+       of c6f347f
+     - 20 added, 14 changed, 0.077% of 44,087 cells without fill and
+       taps (0.013% of 258,881 instances). Detailed routing of the touched
+       nets, the new nets and the trunk nets took 710 s at eight threads
+       and left 0 violations; the sign-off command counts 51 rerouted
+       nets. Extracted, through a SPEF per corner: worst setup slack at SS
+       +16.3 ps before and +14.8 ps after, worst hold slack at FF +15.1 ps
+       before and after. Slack at the changed registers is at least
+       +177.0 ps (setup) and +72.9 ps (hold). The Vt swap had nothing to
        do.
 
 The sign-off verdict of ``lsu_eco`` and the figures of its own checks are
-in the run records (runs/011 and runs/012).
+in the run records *Clock targets met, and an ECO that keeps the wires*,
+*Whole make signoff of the wire-keeping ECO* and *Closure under the frozen
+outline*.

@@ -518,7 +518,18 @@ and after extraction the finish stage swaps the LVT logic cells of any path
 that still fails setup at SS for their SLVT twins. A twin has the same
 footprint and pins, so the swap moves no cell and no wire; flip-flops, clock
 gates and the clock tree's cells are never swapped, and a swap pass that
-would break hold is undone.
+would take hold below 10 ps in either mode is undone.
+
+Hold margin
+===========
+
+Chip-level timing of a flat top reads hold inside a block 4 to 6 ps worse
+than the block's own run, so the block keeps at least 10 ps of hold in
+every mode and corner, a goal that the sign-off command judges. The route
+stage repairs hold to 15 ps on its global-route estimate; after the finish
+stage's extraction, a hold repair on the routed database buffers every
+endpoint under 18 ps at SS and FF, in ``func`` and then in ``shift``, and
+routes only the changed nets and the clock trunk again.
 
 
 Cell estimate

@@ -200,3 +200,13 @@ hold repair and is not a target at that stage.
      - 0 judged in every draw (the command samples 40 of 200 windows a draw)
      - 43,331 lsu, 43,351 lsu_eco
      - 6,936 lsu, 6,939 lsu_eco
+   * - Whole make signoff with hold repair on the routed database, both modes (fresh clone beside the checkout, empty build folder; runs/014)
+     - c6f347f
+     - GDS, own checks at both levels, SIGNOFF PASS for lsu (28 checks) and lsu_eco (29), hold goal judged
+     - +14.4 lsu, +14.5 lsu_eco (sign-off)
+     - 0
+     - +15.1 lsu, +15.1 lsu_eco at FF, both modes (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 44,051 lsu, 44,071 lsu_eco
+     - 7,010 lsu, 7,012 lsu_eco

@@ -10,8 +10,13 @@ Cell delay is the sum of the delays on output pins of the data path (the launch 
 output included), wire delay the sum on input pins. Logic depth counts the cells of the data path
 after the launch register. Times are in ps, the unit of the constraints, in the report and here.
 
-Usage: python3 scripts/timing_paths.py [--group NAME] [--count N] REPORT
-Exits with status 1, naming the reason, when the report holds no path or a path cannot be read.
+With --signoff SIGNOFF_REPORT (the sign-off run's own OUT/timing/MODE/CORNER/setup.rpt or hold.rpt)
+a last column gives the sign-off run's slack for the same start and end point, or "not listed" where
+its report does not list that path. The slack of this session can differ from it by about a
+picosecond, since this session loads both corners where the sign-off timing loads one.
+
+Usage: python3 scripts/timing_paths.py [--group NAME] [--count N] [--signoff SIGNOFF_REPORT] REPORT
+Exits with status 1, naming the reason, when a report holds no path or a path cannot be read.
 """
 
 import re
@@ -72,6 +77,7 @@ def parse(text):
 def main(argv):
     group = None
     count = 5
+    signoff = None
     args = list(argv)
     while args and args[0].startswith("--"):
         option = args.pop(0)
@@ -79,6 +85,8 @@ def main(argv):
             group = args.pop(0)
         elif option == "--count" and args:
             count = int(args.pop(0))
+        elif option == "--signoff" and args:
+            signoff = args.pop(0)
         else:
             fail(f"unknown option {option}")
     if len(args) != 1:
@@ -92,11 +100,30 @@ def main(argv):
         paths = [path for path in paths if path["group"] == group]
     if not paths:
         fail(f"{args[0]} holds no path" + (f" in group {group}" if group else ""))
+    listed = None
+    if signoff is not None:
+        try:
+            signoff_text = open(signoff).read()
+        except OSError as error:
+            fail(f"cannot read {signoff}: {error}")
+        listed = {}
+        for block in re.split(r"(?m)^(?=Startpoint: )", signoff_text):
+            start = re.search(r"^Startpoint: (\S+)", block, re.M)
+            end = re.search(r"^Endpoint: (\S+)", block, re.M)
+            slack = re.search(r"^\s*([-0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+            if start and end and slack:
+                listed[(start.group(1), end.group(1))] = 1000 * float(slack.group(1))
+        if not listed:
+            fail(f"{signoff} holds no path")
     paths.sort(key=lambda path: path["slack"])
     for path in paths[:count]:
-        print(f"   * - ``{path['start']}``\n     - ``{path['end']}``\n     - {path['group']}\n"
-              f"     - {path['slack']:+.1f}\n     - {path['depth']}\n     - {path['cell']:.1f}\n"
-              f"     - {path['wire']:.1f}\n     - {path['sram']}")
+        row = (f"   * - ``{path['start']}``\n     - ``{path['end']}``\n     - {path['group']}\n"
+               f"     - {path['slack']:+.1f}\n     - {path['depth']}\n     - {path['cell']:.1f}\n"
+               f"     - {path['wire']:.1f}\n     - {path['sram']}")
+        if listed is not None:
+            key = (path["start"], path["end"])
+            row += f"\n     - {listed[key]:+.1f}" if key in listed else "\n     - not listed"
+        print(row)
 
 
 if __name__ == "__main__":

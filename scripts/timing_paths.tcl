@@ -1,7 +1,7 @@
 # Worst paths of a sign-off run, with their cell and wire delay, for the run record
 #
 # Reads the database and the extracted parasitics that a sign-off run wrote (OUT/layout/final.odb and
-# OUT/parasitics/CORNER.spef) with the committed constraints of one mode, and prints one
+# OUT/parasitics/SS.spef and FF.spef) with the committed constraints of one mode, and prints one
 # writes the worst paths of one mode, corner and side to REPORT with the input pins shown, for
 # scripts/timing_paths.py to summarize.
 #
@@ -29,18 +29,21 @@ set side $::env(SIDE)
 set group [expr {[info exists ::env(GROUP)] ? $::env(GROUP) : "clk"}]
 set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 5}]
 set database $out/layout/final.odb
-set spef $out/parasitics/[string toupper $corner].spef
-foreach file [list $database $spef $repo_dir/constraints/$mode.sdc] {
+foreach file [list $database $out/parasitics/SS.spef $out/parasitics/FF.spef $repo_dir/constraints/$mode.sdc] {
   if {![file exists $file]} {
     fail "$file does not exist"
   }
 }
 
+# The parasitics of both corners go in ahead of the constraints, whose port budgets take the mean
+# clock arrival at the time they are read.
 load_design $database
+foreach scene {ss ff} {
+  read_spef -corner $scene $out/parasitics/[string toupper $scene].spef
+}
 set ::clock_tree_built 1
 read_sdc $repo_dir/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $spef
 
 # The path report with input pins: the delay on an input pin is its net's, on an output pin its cell's.
 set report $::env(REPORT)
