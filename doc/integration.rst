@@ -213,8 +213,10 @@ Hand-off views
 
 ``make handoff`` builds the hand-off views from the routed database of
 ``lsu`` into ``build/lsu/handoff/``, and ``make eco-handoff`` builds those of
-the ECO database into ``build/lsu_eco/handoff/``. Each timing model is
-written in a session that holds only its own corner.
+the ECO database into ``build/lsu_eco/handoff/``; each fails when a view is
+missing or empty. Each timing model is written in a session that holds only
+its own corner. *Erromango-LSU hand-off note* gives the released block's
+outline, clocks, final timing, ECO, power and what rests on estimates.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +233,9 @@ written in a session that holds only its own corner.
        models carry no input driver, so that the chip's timing adds its
        own.
    * - ``erromango_lsu.v``
-     - Verilog netlist after scan insertion, clock tree and routing, without
-       filler, decap and tap cells.
+     - Verilog netlist after scan insertion, clock tree, routing and the
+       hold repair on the routed database, without filler, decap and tap
+       cells.
    * - ``erromango_lsu.spef``
      - Extracted parasitics. The kit has one set of extraction rules, so
        the file serves every corner.

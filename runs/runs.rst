@@ -210,3 +210,13 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 44,051 lsu, 44,071 lsu_eco
      - 7,010 lsu, 7,012 lsu_eco
+   * - Release 1.0 bars on the databases of the row above: signoff run --release at both levels, make handoff eco-handoff (runs/015)
+     - c6f347f
+     - SIGNOFF PASS for lsu (29 checks) and lsu_eco (30) with --release; every hand-off view of both levels
+     - +14.4 lsu, +14.5 lsu_eco (sign-off)
+     - 0
+     - +15.1 lsu, +15.1 lsu_eco at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 44,051 lsu, 44,071 lsu_eco
+     - 7,010 lsu, 7,012 lsu_eco

@@ -29,6 +29,16 @@ no interface-legal stimulus tells apart. CI (`.ci/run`) passed on a clean
 clone of c6f347f (8 passed, 0 failed), with an empty HOME; later commits
 change records, documents and the path-table scripts only.
 
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) hands over the signed-off block `lsu` and its ECO
+database `lsu_eco` from the `make signoff` of c6f347f. On that run's
+databases, `signoff run signoff/lsu.toml --release` and `signoff run
+signoff/lsu_eco.toml --release` gave **`SIGNOFF PASS lsu`** (29 checks) and **`SIGNOFF PASS lsu_eco`** (30), with nothing open, and
+`make handoff eco-handoff` wrote every view of both levels
+([Release 1.0](runs/015_release.rst), [hand-off note](doc/handoff.rst)).
+Estimates and unchecked items are those listed under Status.
+
 ## Targets
 
 | Target | Limit | Measured |
