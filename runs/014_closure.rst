@@ -20,17 +20,30 @@ What changed since the 0387edb run
   18 ps at SS and FF, first in ``func`` and then in ``shift``, legalizes
   only the new cells and routes the changed nets and the clock trunk again.
   The route stage's repair of 15 ps on its global-route estimate had left
-  +4.5 ps at FF after extraction: on the 0387edb layout, the extracted hold
-  read up to 19 ps below the estimate at the same endpoint (12 ps at the
-  1st percentile), and 7,094 endpoints read under 30 ps after extraction, so
-  a larger margin in the route stage would have buffered thousands of
-  endpoints that need none.
+  +4.5 ps at FF after extraction. On the 0387edb layout, the extracted hold
+  read up to 19 ps below a global-route estimate at the same endpoint (12 ps
+  at the 1st percentile); that estimate was made again on the database
+  saved before detailed routing, and read 15.2 ps at the worst endpoint
+  where the route stage's own last estimate had read 13.7 ps. A margin in
+  the route stage that covered the difference, about 30 ps, would have
+  buffered up to the 7,094 endpoints that read under 30 ps after
+  extraction; the new stage found 759 under its 18 ps. The comment at the
+  head of ``flow/hold_eco.tcl`` says that the difference is largest
+  "mostly where launch and capture are clocked through different clock
+  gates or at an SRAM clock pin": that was read on the worst endpoints
+  (SRAM write enables, and ``c1_*`` to ``c2_*`` registers of the address
+  generator, clocked through two gates), not counted over all of them. Its
+  other remark, that the shift repair adds delay only to paths that are
+  short in both modes, is reasoning (the data path is the same in both
+  modes, only the clock arrival through the gates differs); in this run the
+  shift repair found no endpoint under its margin after the functional one.
 - Stages that time the shift mode read a run-time copy of the kit's
   sequential libraries without the condition ``(ENA) + (!ENA * SE)`` on the
   ICG clock arc. With it, OpenSTA passed no clock edge through the gates
   with ``test_mode`` at 1, and the flow saw a worst shift hold of 14.0 ps at
-  FF on the 0387edb layout where the sign-off run saw 8.2 ps, all on gated
-  registers; with the copy the flow read 8.2 ps too. In ``func`` the copy
+  FF on the 0387edb layout where the sign-off run saw 8.2 ps, with both ends
+  of each of its five worst paths behind clock gates; with the copy the flow
+  read 8.2 ps too. In ``func`` the copy
   times the same (4.458 ps and 16.30 ps, either way).
 - The Vt swap now undoes a pass that takes hold below 10 ps, or below its
   value before the swap where that is lower, in either mode.
