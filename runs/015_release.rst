@@ -5,8 +5,8 @@ Release 1.0 is the signed-off block ``lsu`` and its ECO database ``lsu_eco``
 from the ``make signoff`` of commit c6f347f (the run record *Closure under
 the frozen outline*). No design, constraint or flow file changed after that
 run; the commits after it change records, documents and the scripts that
-print the path tables. The release commit is the one that adds this record
-and carries the tag ``v1.0``.
+print the path tables. The release commit carries the tag ``v1.0``, and the
+README names it.
 
 Release bars
 ------------
