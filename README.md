@@ -25,14 +25,17 @@ Open: nothing in `signoff/pending`. Estimates and limits of what was
 checked: SRAM paths, power and IR drop rest on the macros' typical-only
 views and stated power; the kit has no antenna rules and no LVS deck; DRC
 judges the sample that the sign-off command draws; two mutants survive that
-no interface-legal stimulus tells apart. CI (`.ci/run`) passed on a clean
-clone of c6f347f (8 passed, 0 failed), with an empty HOME; later commits
-change records, documents and the path-table scripts only.
+no interface-legal stimulus tells apart. CI (`.ci/run`) passed on clean
+clones of c6f347f and 059d271 (8 passed, 0 failed), with an empty HOME;
+the commits after c6f347f change records, documents and the path-table
+scripts only.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) hands over the signed-off block `lsu` and its ECO
-database `lsu_eco` from the `make signoff` of c6f347f. On that run's
+Release 1.0 is commit e0ca334, tagged `v1.0`. It hands over the signed-off
+block `lsu` and its ECO database `lsu_eco` from the `make signoff` of
+c6f347f; the commits after c6f347f change records, documents and the
+path-table scripts only. On that run's
 databases, `signoff run signoff/lsu.toml --release` and `signoff run
 signoff/lsu_eco.toml --release` gave **`SIGNOFF PASS lsu`** (29 checks) and **`SIGNOFF PASS lsu_eco`** (30), with nothing open, and
 `make handoff eco-handoff` wrote every view of both levels
