@@ -12,8 +12,9 @@ after the launch register. Times are in ps, the unit of the constraints, in the 
 
 With --signoff SIGNOFF_REPORT (the sign-off run's own OUT/timing/MODE/CORNER/setup.rpt or hold.rpt)
 a last column gives the sign-off run's slack for the same start and end point, or "not listed" where
-its report does not list that path. The slack of this session can differ from it by about a
-picosecond, since this session loads both corners where the sign-off timing loads one.
+its report does not list that path. The slack of this session read up to 0.9 ps above the sign-off
+run's on input-port paths; this session loads both corners where the sign-off timing loads one, which
+may be the cause (not checked).
 
 Usage: python3 scripts/timing_paths.py [--group NAME] [--count N] [--signoff SIGNOFF_REPORT] REPORT
 Exits with status 1, naming the reason, when a report holds no path or a path cannot be read.
