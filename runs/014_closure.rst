@@ -83,7 +83,7 @@ Steps
    * - Routing
      - 1,701 s
    * - Finish, hold repair on the routed database, Vt swap
-     - 1,340 s (hold repair 1,034 s of it)
+     - 1,340 s (hold repair 1,090 s of it)
    * - GDS
      - 13 s
    * - ``signoff run signoff/lsu.toml``
@@ -165,8 +165,12 @@ Report lines
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The hold repair placed 720 HB4xp67 delay cells at 171 places (the
-resizer's count of inserted buffers), 0 resized. The router had 743
+The hold repair placed 720 HB4xp67 delay cells and resized none. In the
+final netlist none of the 720 drives another, so each stands on a net of
+its own; the resizer's own message reads "Inserted 171 hold buffers", a
+count that this record does not explain (the commit message of be1bee4
+calls them "720 HB4 delay cells at 171 places", which the netlist does not
+bear out). The router had 743
 violations after its first pass and 0 after the fourth. The hold goal read
 ``0.015115 (at least 0.01)``.
 
@@ -537,6 +541,14 @@ What failed or went unchecked
 - The path tables come from a session of the project's own that loads both
   corners; their slack reads up to 0.9 ps above the sign-off run's on the
   input-port paths, which is why the sign-off figure is given beside it.
+  Loading both corners may be the cause; that was not checked.
+- Two remarks in the flow rest on inference, not on a check: the hold
+  repair's comment that the repair takes the wires off the nets it changes
+  (read from its destroying the wires of only 4 nets, the trunk, while
+  1,444 nets were left to route), and the comment in the session setup that
+  the functional timing is the same with either sequential library (checked
+  only on the worst setup and hold slack of the 0387edb layout, 4.458 ps
+  and 16.30 ps both ways).
 - SRAM paths rest on typical-only views; the kit has no antenna rules and
   no LVS deck; the DRC deck ran on the command's sample of 40 windows a
   level; the two mutant survivors of the run record *Mutants* survived
