@@ -1,21 +1,4 @@
-# Hold repair on the routed database, in both modes
-#
-# Repairs hold at both corners to a margin on the extracted parasitics of the finished layout, first in
-# the functional mode and then in the shift mode, and routes the changed nets again. Chip-level timing
-# of a flat top reads hold inside a block 4 to 6 ps worse than the block's own run, so the block keeps
-# a hold margin of at least 10 ps at FF in both modes. The route stage repairs hold to 15 ps on its
-# global-route estimate, but on the 0387edb layout the extracted hold at FF read up to 19 ps below the
-# estimate at the same endpoint (12 ps at the 1st percentile), mostly where launch and capture are
-# clocked through different clock gates or at an SRAM clock pin, and the worst endpoint kept 4.5 ps.
-# Covering that difference in the route stage's margin would buffer the 7,094 endpoints that read
-# under 30 ps after extraction; this stage buffers only those under its margin after extraction.
-#
-# Every existing cell keeps its place; only the new cells are legalized. The router gets back the
-# touched nets and the clock trunk (see the ECO script for why the trunk), and keeps the other wires.
-#
-# Inputs: BUILD_DIR/6_final.odb and BUILD_DIR/6_final.spef from the finish stage. Outputs: 6_final.odb,
-# .v, .def and .spef again, reports/hold_eco.rpt with the slack before and after, and
-# reports/hold_eco_drc.rpt from the router.
+# Hold repair on the routed, extracted database, functional mode and then shift
 
 set shift_timing 1
 source [file join [file dirname [info script]] openroad_setup.tcl]
@@ -29,7 +12,8 @@ proc progress {message} {
 }
 
 # Hold margin, in ps
-# The sign-off target is 10 ps at FF. The buffers' own nets are estimated from placement until they
+# The sign-off goal is 10 ps in every mode and corner, since chip-level timing of a flat top reads hold
+# inside a block 4 to 6 ps worse than the block's own run. The buffers' own nets are estimated from placement until they
 # are routed, and the router moves some neighbouring wires and the clock trunk, so the repair aims
 # 8 ps higher.
 set hold_margin 18

@@ -1,14 +1,4 @@
-# Threshold-voltage swap on the routed database
-#
-# Repairs the last setup misses at SS after extraction without touching placement or routing. Each
-# logic cell on a failing path that is LVT is swapped for its SLVT twin, which has the same footprint
-# and pins, so the routed wires and the extracted parasitics stay valid. A pass that would take hold
-# at either corner, in either mode, below the 10 ps that the hold repair leaves for chip-level timing
-# (or below its value before the swap, where that is lower) is undone. The script changes nothing
-# when setup is met.
-#
-# Inputs: BUILD_DIR/6_final.odb and BUILD_DIR/6_final.spef. Outputs: 6_final.odb, .v and .def again when
-# a cell was swapped, and reports/final_vt_swap.rpt in every case.
+# Threshold-voltage swap on the routed database, for the last setup misses at SS
 
 set shift_timing 1
 source [file join [file dirname [info script]] openroad_setup.tcl]
@@ -64,6 +54,8 @@ proc swappable {inst} {
 
 set report [open $report_dir/final_vt_swap.rpt w]
 puts $report "Threshold-voltage swap of [file tail $build_dir], extracted parasitics"
+# The constraints were read ahead of the SPEF, so this first line times the port budgets on the clock
+# arrivals of an unannotated tree; the later lines do not.
 set line [slack_line "before"]
 puts $report $line
 progress $line
@@ -79,6 +71,8 @@ proc shift_hold_ps {} {
   return $hold
 }
 
+# A pass that takes hold below 10 ps (or below its value before the swap, where that is lower), at
+# either corner in either mode, is undone.
 set swapped {}
 set hold_floor_ss [expr {min(10.0, [slack_ps ss min])}]
 set hold_floor_ff [expr {min(10.0, [slack_ps ff min])}]
@@ -93,6 +87,7 @@ for {set pass 1} {$pass <= 8 && [slack_ps ss max] < 0.0} {incr pass} {
       if {$inst eq "NULL" || ![swappable $inst] || [dict exists $pass_swaps [$inst getName]]} {
         continue
       }
+      # The SLVT twin has the same footprint and pins, so the wires and the parasitics stay valid.
       set old [[$inst getMaster] getName]
       set new [[ord::get_db] findMaster [regsub {_L$} $old _SL]]
       if {$new eq "NULL"} {

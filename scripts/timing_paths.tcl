@@ -1,13 +1,6 @@
-# Worst paths of a sign-off run, with their cell and wire delay, for the run record
-#
-# Reads the database and the extracted parasitics that a sign-off run wrote (OUT/layout/final.odb and
-# OUT/parasitics/SS.spef and FF.spef) with the committed constraints of one mode, and prints one
-# writes the worst paths of one mode, corner and side to REPORT with the input pins shown, for
-# scripts/timing_paths.py to summarize.
-#
-# Environment: SIGNOFF_OUT (the run's folder), MODE (func or shift), CORNER (SS or FF), SIDE (max for
-# setup or min for hold), GROUP (path group, default clk), COUNT (default 5) and REPORT.
-# Usage: openroad -exit -no_init scripts/timing_paths.tcl
+# Worst paths of one mode, corner and side of a sign-off run, for scripts/timing_paths.py
+# Environment: SIGNOFF_OUT (the run's folder), MODE, CORNER (SS or FF), SIDE (max or min), GROUP
+# (default clk), COUNT (default 5) and REPORT.
 
 set shift_timing 1
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow openroad_setup.tcl]
