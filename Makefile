@@ -156,12 +156,12 @@ early: place
 	@signoff run signoff/lsu.toml -j $(THREADS) --early $(BUILD)/3_place.odb > $(LOGS)/early.log 2>&1; \
 	status=$$?; tail -n 40 $(LOGS)/early.log; exit $$status
 
-# Flow through global placement with its checks
+# Flow through global placement with its checks, and the testbench with both ECOs' patches
 ci:
 	@failed=0; \
 	if $(MAKE) --no-print-directory place; then \
 	  echo "ci: place passed"; \
-	  for target in check-constraints check-floorplan check-reset check-scan check-vt early; do \
+	  for target in check-constraints check-floorplan check-reset check-scan check-vt early byte-eco-bench; do \
 	    if $(MAKE) --no-print-directory $$target; then echo "ci: $$target passed"; \
 	    else echo "ci: $$target failed"; failed=$$((failed + 1)); fi; \
 	  done; \
@@ -170,9 +170,9 @@ ci:
 	fi; \
 	exit $$failed
 
-# Whole flow to GDS, the sign-off command and the project's own checks on the final layout, then the ECO level
-# with the sign-off command and the same checks on the ECO database
-# Both sign-off runs record their figures in runs/signoff.csv, which is committed after a whole run.
+# Whole flow to GDS, the sign-off command and the project's own checks on the final layout, then each ECO
+# level with the sign-off command and the same checks on its database
+# The sign-off runs record their figures in runs/signoff.csv, which is committed after a whole run.
 signoff: gds
 	@failed=0; \
 	for target in check-clock check-scan check-vt check-reset check-floorplan faults; do \
@@ -186,6 +186,11 @@ signoff: gds
 	else echo "signoff: lsu_eco failed"; failed=$$((failed + 1)); fi; \
 	if $(MAKE) --no-print-directory eco-checks; then echo "signoff: eco-checks passed"; \
 	else echo "signoff: eco-checks failed"; failed=$$((failed + 1)); fi; \
+	if ECO_RECORD=--record $(MAKE) --no-print-directory byte-eco byte-eco-bench byte-eco-bench-frozen byte-eco-signoff; then \
+	  echo "signoff: lsu_byte_eco passed"; \
+	else echo "signoff: lsu_byte_eco failed"; failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory byte-eco-checks; then echo "signoff: byte-eco-checks passed"; \
+	else echo "signoff: byte-eco-checks failed"; failed=$$((failed + 1)); fi; \
 	exit $$failed
 
 # Hand-off views of a routed build: LEF, netlist, constraints by mode, SPEF, GDS and a timing model
@@ -232,5 +237,6 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-# Extension parity ECO on the signed-off database
+# Extension parity ECO on the signed-off database, and the byte sign ECO on its database
 include eco/Makefile.inc
+include eco/byte_sign.inc

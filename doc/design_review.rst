@@ -229,3 +229,97 @@ integration notes*.
      - Pipeline model, state parity check on an invalid entry, and the
        message model's liveness check with the core's rewrite (no broken
        variant). ECC and parity run, with state parity in an invalid way.
+
+
+Byte sign-extension ECO
+=======================
+
+The change and its plan (*Byte sign-extension ECO*) were reviewed by working
+the rewire through the netlist of release 1.0 (rows E1 to E4), and the
+specification text, with the *Extension parity ECO* that it builds on, by a
+reviewer who had no part in it (rows B1 to B5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The frozen check counts no rewired cell, so a goal built from its
+       figures reads 0% for 14 rewired cells.
+     - medium
+     - ``scripts/check_rewired.py`` counts the cells whose pin-to-net map
+       differs from the start netlist and fails at 1%. The ECO stage counts
+       them too.
+     - ``make byte-eco-checks``, with its planted fault (a netlist with pins
+       A and B renamed, which the check must fail).
+   * - E2
+     - An RTL patch that selects byte 0's sign on ``size == 0`` differs from
+       gates that select on ``c5_size[1]`` and then ``c5_size[0]`` when
+       ``c5_size`` is 4 and ``c5_extend`` is 1, a state that no operation
+       reaches, and the equivalence check compares from any register state.
+     - high
+     - The patch selects on ``c5_size[1]`` and then ``c5_size[0]``.
+     - Register comparison of ``make byte-eco`` and the sign-off ``equiv``
+       check.
+   * - E3
+     - A Vt swap, resizing or buffering changes a master or adds a cell, which
+       a metal-only change forbids.
+     - high
+     - The level has none of them.
+     - Sign-off ``frozen`` check (``base_layers``) and the goal on
+       ``cells_added``.
+   * - E4
+     - In the extension parity ECO the router also rerouted the clock trunk,
+       which moved insertion by 6 ps and changed M6 and M7.
+     - medium
+     - A scratch routing session holds every other net as special wiring and
+       routes the changed nets alone. The stage fails if any other net's
+       routing differs from the start.
+     - ``make byte-eco`` (net comparison), the clock check of ``make
+       byte-eco-checks`` and hold at FF before and after in the run record.
+   * - B1
+     - In pipe 1 the AO21 spare sits under M2 wires of the TLB data words
+       that the ECO keeps. Its B pin is crossed by three M2 tracks, two of
+       them kept wires, and its other pins leave one free track between
+       them, so the router cannot reach it (it left one short on that pin).
+     - high
+     - The low input of the sign gate is built as OAI21(``c5_size[0]``, b0,
+       NAND2(``c5_size[0]``, low)), which needs no AO21, and each kind's
+       spares are taken in order of the fewest kept M2 shapes over the cell.
+       The stage fails on any router violation.
+     - ``make byte-eco`` (0 router violations, net comparison) and the
+       sign-off ``routing`` check.
+   * - B2
+     - The interface text says ``issP_signed`` is ignored for byte loads. An
+       issue unit that sends an unsigned byte load with ``issP_signed`` = 1
+       gets 0xFFFF_FFFF_FFFF_FF80 for 0x80 after the ECO.
+     - medium
+     - *Byte sign-extension ECO*, section Function, states the new rule for
+       ``issP_signed`` and that the core must drive it low for an unsigned
+       byte load.
+     - ``byte_sign`` run (unsigned byte loads with bit 7 set).
+   * - B3
+     - The text gave the wrong reason why split parts do not change. A 2-byte
+       load at ``EA[3:0]`` = 15 is sent as two 1-byte parts.
+     - low
+     - The parts stay zero-extended because the issue unit sends them with
+       ``issP_signed`` = 0, which the text now says.
+     - Sizes run (split loads, joined and extended by the core model).
+   * - B4
+     - The text gave no expected register comparison, no timing of the sign
+       path, and did not say which nets feed the spares.
+     - low
+     - Added: the registers that differ, the nets that the spares take, and
+       the slack of the changed paths.
+     - Register comparison and the run record.
+   * - B5
+     - The target table said the reset check runs on the new database and
+       described the planted fault wrongly.
+     - low
+     - Corrected.
+     - Reading of ``eco/byte_sign.inc``.

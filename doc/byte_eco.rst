@@ -1,0 +1,201 @@
+=========================
+Byte sign-extension ECO
+=========================
+
+Release 1.0 sign-extends only loads of 2 and 4 bytes. This ECO makes
+``issP_signed`` apply to loads of 1 byte as well, in both pipes, as a
+metal-only change of the released ECO database ``lsu_eco``. Only the spare
+gates beside each pipe's rotator are used, and no cell is added, removed,
+moved or resized. The new level is ``lsu_byte_eco``, with the same limits as
+``lsu_eco``.
+
+
+Function
+========
+
+The operation, the rotator and the parity of a loaded byte are as
+*Erromango-LSU interface*, section Result data, describes, with the
+extension parity ECO applied (*Extension parity ECO*). Let n = size + 1 and s
+be bit 7 of result byte n - 1, which is the byte at the lowest address.
+Extension bytes are bytes b = n to 7, and they are filled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Load, not replayed
+     - Extension byte
+     - Its parity bit
+   * - ``issP_signed`` = 1 and n = 1, 2 or 4
+     - ``{8{s}}``
+     - 1
+   * - All others
+     - 0x00
+     - 1
+
+Loads of 3, 5, 6, 7 and 8 bytes, unsigned loads, stores and replayed
+operations do not change. A store or a replayed operation returns its EA and
+the EA's parity in every byte, whatever ``issP_signed`` is. A split load can
+have 1-byte parts (a 2-byte load at ``EA[3:0]`` = 15 is sent as two), and
+they stay zero-extended because the issue unit sends every part with
+``issP_signed`` = 0 (*Erromango-LSU integration notes*, section Issue unit).
+
+This replaces the ``issP_signed`` row of *Erromango-LSU interface*, section
+Issue port (per pipe), which says that the input is ignored for byte loads. From this
+level on, the issue unit must drive ``issP_signed`` low for an unsigned byte
+load. Byte 1 is now an extension byte of a signed byte load, and its parity
+bit is 1 as for every extension byte.
+
+For example, a signed 1-byte load at ``EA[3:0]`` = 5 with dcq byte 5 = 0x80
+returns ``resP_data`` = 0xFFFF_FFFF_FFFF_FF80, ``resP_parity[0]`` =
+``dcqP_parity[5]`` and ``resP_parity[7:1]`` = 0x7F. With dcq byte 5 = 0x7F it
+returns 0x7F and the same parity bits. Before the ECO both return the
+loaded byte zero-extended.
+
+
+Logic change
+============
+
+Two signals of ``lsu_align`` change in each pipe. The flip-flops drive QN, so
+the gates see inverted register outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Signal
+     - Release 1.0
+     - After the ECO
+   * - ``extend_next`` (C4)
+     - ``~return_ea & signed & size[0] & ~size[2]``
+     - ``~return_ea & signed & ~size[2] & (size[0] | ~size[1])``
+   * - ``sign`` (C5)
+     - ``c5_extend & (c5_size[1] ? b3 : b1)``
+     - ``c5_extend & (c5_size[1] ? b3 : (c5_size[0] ? b1 : b0))``
+
+Here bk is ``rotate_by_1[k][7]``, bit 7 of result byte k before extension.
+Against the netlist of ``lsu_eco``, the next state of ``c5_extend`` and of
+``result_data[63:8]`` changes in each pipe, 114 registers in all, and no
+other register.
+The RTL patch writes the sign with ``c5_size[1]`` first and ``c5_size[0]``
+second, as the gates select it. The equivalence check compares next states
+from any register state, and a form that tests ``c5_size == 0`` would differ
+from the gates when ``c5_size`` is 4 and ``c5_extend`` is 1, a state that no
+operation reaches.
+
+In the released netlist, ``extend_next`` is a NOR3 of ``~size[0]``,
+``~signed`` and NAND2(``~return_ea``, ``~size[2]``). Its ``~size[0]`` input
+becomes ``~size[0] & size[1]``, which is NOR2(INV(``~size[0]``),
+``~size[1]``). The sign is OA21(``~c5_size[1]``, b3, AOI21(``~c5_size[1]``,
+low, ``~c5_extend``)), where low is the inverted b1. Its low input becomes
+``c5_size[0] ? low : ~b0``, which is OAI21(``c5_size[0]``, b0,
+NAND2(``c5_size[0]``, low)) with ``c5_size[0]`` from INV(``~c5_size[0]``).
+The inverters take the QN nets of the size flip-flops, and b0 is the net
+``data_next[7]`` ahead of the buffer that drives ``result_data[7]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Spare
+     - Inputs
+     - Output
+   * - INVx1
+     - ``~c4_size[0]``
+     - ``c4_size[0]``
+   * - NOR2x1
+     - ``c4_size[0]``, ``~c4_size[1]``
+     - ``~c4_size[0] & c4_size[1]``, to the NOR3 of ``extend_next``
+   * - INVx1
+     - ``~c5_size[0]``
+     - ``c5_size[0]``
+   * - NAND2x1
+     - ``c5_size[0]``, low
+     - ``~(c5_size[0] & low)``
+   * - OAI21x1
+     - ``c5_size[0]`` and b0 (A1, A2), the NAND2 output (B)
+     - ``c5_size[0] ? low : ~b0``, to the AOI21 of ``sign``
+
+An AO21 with a NOR2 gives the same low input, and each pipe has one AO21.
+In pipe 1, though, the AO21's B pin and the pins of the first NAND2 lie under
+M2 wires of the TLB data words that the ECO keeps, and the router found no
+way in. Kept M2 wires over a spare can block it, so each kind's spares are
+taken in order of the fewest M2 wire segments and via landings over the cell.
+Each pipe keeps one NOR2, one NAND2, two XOR2 and one AO21 spare, and its
+TIEHI. The ECO rewires the five spares and two start cells of each pipe (the
+NOR3 and the AOI21), 14 cells in all.
+
+
+Layout change
+=============
+
+``flow/byte_eco.tcl`` finds the cells and nets of each pipe by query from the
+registers, and fails if the structure above is not there. It moves the spare
+inputs off their tie-low net, connects the inputs and outputs, and moves one
+input of each start cell. The changed nets are the new ones, those that gain
+or lose a pin, and each pipe's tie-low net, whose wires reached the moved
+spare inputs. Only these lose their wires.
+
+The router moves neighbouring wires and the clock trunk to clear its own
+violations, which in the extension parity ECO moved clock insertion by 6 ps
+and changed M6 and M7. To hold every other wire, a second OpenROAD session
+(``flow/byte_eco_route.tcl``) reads the patched layout from the DEF, turns
+every other net into a special net whose wires and vias are special shapes,
+and routes the changed nets alone. ``flow/def_nets.py`` reads the router's
+patches from the DEF, which the wire path iterator leaves out. The main
+session then copies the routing of the changed nets into the database,
+checks that every changed net carries the routing session's wires and every
+other net its start wires, and that no cell changed master, place or
+orientation, and writes ``6_final.odb``, ``.v``, ``.def`` and ``.spef``.
+There is no Vt swap, resizing or buffering in this level, because each would
+change a master or add a cell.
+
+The ``[frozen]`` table of ``signoff/lsu_byte_eco.toml`` compares the result
+with ``build/lsu_eco/6_final.odb``: ports, pin shapes and order, outline,
+clock tree, the base layers (cells, masters and places, fill included) and
+the wires and vias of V7, M8, V8 and M9. Goals hold ``cells_added`` at 0 and
+the hold slack at 10 ps. The frozen check counts no rewired cell, so
+``scripts/check_rewired.py`` counts the cells whose pin-to-net map differs
+from the start netlist and fails at 1% of the cells without fill, taps and
+decaps. ``make byte-eco-checks`` runs it, and also runs it on a netlist whose
+two-input cells have their A and B pins swapped, which it must fail.
+
+
+Running the ECO
+===============
+
+Build ``lsu_eco`` first (``make eco``). Everything that this ECO writes goes
+to ``build/lsu_byte_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Action
+   * - ``byte-eco-src``
+     - Copies the sources and applies both ECOs' patches.
+   * - ``byte-eco-bench``
+     - Runs the testbench of the copy on the patched RTL. The ``byte_sign``
+       run issues signed and unsigned byte loads at every offset, with bit 7
+       at 0 and 1, in both pipes, between other operations and in the first
+       permitted cycle after each reset. It checks each result against the
+       reference model and against its own expected value, and fails if any
+       combination was not checked. CI runs this target.
+   * - ``byte-eco-bench-frozen``
+     - Runs the patched testbench on the RTL of ``lsu_eco``. The
+       ``byte_sign`` run must fail.
+   * - ``byte-eco-synth``
+     - Synthesizes the patched copy with the unchanged ``flow/synth.tcl``.
+   * - ``byte-eco``
+     - Rewires and routes the database, streams the GDS and compares the
+       netlist with the patched synthesized one, register by register.
+   * - ``byte-eco-signoff``
+     - Runs ``signoff`` on ``signoff/lsu_byte_eco.toml``.
+   * - ``byte-eco-checks``
+     - Runs the instance-change check, and its planted fault on a netlist in
+       which pins A and B are renamed. Runs the clock, scan, SLVT and
+       floorplan checks on the new database and the four-state reset check
+       on the synthesized patched netlist.
+   * - ``byte-eco-handoff``
+     - Writes the hand-off views.

@@ -1,0 +1,135 @@
+"""Regular nets of a DEF file, for the byte sign ECO."""
+
+import re
+import sys
+
+STATEMENT = re.compile(r"\n    - (\S+)[^;]*;")
+PATCH = re.compile(r"(M\d+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+VIA_LAYERS = re.compile(r"^VIA(\d)(\d)")
+
+
+def fail(message):
+    print(f"def_nets: FAIL {message}")
+    sys.exit(1)
+
+
+def statements(path):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"\nNETS (\d+) ;\n(.*?\n)END NETS", text, re.S)
+    if not match:
+        fail(f"{path} has no NETS section")
+    nets = {}
+    for statement in STATEMENT.finditer("\n" + match.group(2)):
+        name = statement.group(1)
+        nets[name] = statement.group(0)
+    if len(nets) != int(match.group(1)):
+        fail(f"{path} declares {match.group(1)} nets and holds {len(nets)}")
+    return nets
+
+
+def routing(statement):
+    start = statement.find("+ ROUTED ")
+    return "" if start < 0 else statement[start + 2:-1].strip()
+
+
+def write_patches(def_path, out_path):
+    """Write every routing patch as: net layer x1 y1 x2 y2."""
+    count = 0
+    with open(out_path, "w") as out:
+        for name, statement in statements(def_path).items():
+            for layer, x, y, dx1, dy1, dx2, dy2 in PATCH.findall(statement):
+                x, y = int(x), int(y)
+                out.write(f"{{{name}}} {layer} {x + int(dx1)} {y + int(dy1)} {x + int(dx2)} {y + int(dy2)}\n")
+                count += 1
+    print(f"def_nets: {count} patches")
+
+
+def write_routing(def_path, names_path, out_path):
+    """Write the routing of the listed nets, one net to a line: name, then its tokens."""
+    nets = statements(def_path)
+    with open(names_path) as handle:
+        names = handle.read().split("\n")
+    with open(out_path, "w") as out:
+        for name in filter(None, names):
+            if name not in nets:
+                fail(f"net {name} is not in {def_path}")
+            tokens = routing(nets[name])
+            if not tokens:
+                fail(f"net {name} has no routing in {def_path}")
+            out.write(f"{{{name}}} {{{' '.join(tokens.split())}}}\n")
+    print(f"def_nets: routing of {len(list(filter(None, names)))} nets")
+
+
+def compare(start_path, final_path, routed_path, names_path):
+    """Check that only the listed nets changed, each to the routing session's wires, and list the layers."""
+    start = statements(start_path)
+    final = statements(final_path)
+    routed = statements(routed_path)
+    with open(names_path) as handle:
+        changed = set(filter(None, handle.read().split("\n")))
+    failures = []
+    layers = set()
+    for name, statement in final.items():
+        if name in changed:
+            if routing(statement).split() != routing(routed[name]).split():
+                failures.append(f"the routing of {name} differs from the routing session's")
+            old = routing(start[name]) if name in start else ""
+            for token in (routing(statement) + " " + old).split():
+                via = VIA_LAYERS.match(token)
+                if re.fullmatch(r"M\d+", token):
+                    layers.add(token)
+                elif via:
+                    layers.add(f"V{via.group(1)}")
+        elif name not in start:
+            failures.append(f"net {name} is new but not among the changed nets")
+        elif routing(statement) != routing(start[name]):
+            failures.append(f"net {name} is not among the changed nets, and its routing changed")
+    for name in start:
+        if name not in final:
+            failures.append(f"net {name} was removed")
+    for failure in failures:
+        print(f"def_nets: FAIL {failure}")
+    held = len(final) - len(changed)
+    print(f"def_nets: {len(changed)} nets changed, {held} nets kept their routing, layers changed: {', '.join(sorted(layers))}")
+    return 1 if failures else 0
+
+
+def cover(def_path, boxes):
+    """Count the M2 wire segments and M2 via landings of regular nets over each box (name x1 y1 x2 y2)."""
+    shapes = []
+    for statement in statements(def_path).values():
+        for path in re.split(r"^ROUTED |\bNEW ", routing(statement))[1:]:
+            tokens = path.split()
+            path = re.sub(r"RECT \([^)]*\)", "", path)
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)", path.replace("*", "-1"))]
+            layer = tokens[0]
+            resolved = []
+            for x, y in points:
+                x = resolved[-1][0] if x == -1 and resolved else x
+                y = resolved[-1][1] if y == -1 and resolved else y
+                resolved.append((x, y))
+            if layer == "M2" and len(resolved) >= 2:
+                for (x1, y1), (x2, y2) in zip(resolved, resolved[1:]):
+                    shapes.append((min(x1, x2) - 9, min(y1, y2) - 9, max(x1, x2) + 9, max(y1, y2) + 9))
+            if re.search(r"\bVIA(12|23)\b", path) and resolved:
+                x, y = resolved[-1]
+                shapes.append((x - 14, y - 14, x + 14, y + 14))
+    for name, x1, y1, x2, y2 in boxes:
+        count = sum(1 for a, b, c, d in shapes if a < x2 and c > x1 and b < y2 and d > y1)
+        print(f"{name} {count}")
+
+
+if __name__ == "__main__":
+    command, *arguments = sys.argv[1:]
+    if command == "patches" and len(arguments) == 2:
+        write_patches(*arguments)
+    elif command == "routing" and len(arguments) == 3:
+        write_routing(*arguments)
+    elif command == "cover" and len(arguments) >= 6 and (len(arguments) - 1) % 5 == 0:
+        boxes = [(arguments[i], *map(int, arguments[i + 1:i + 5])) for i in range(1, len(arguments), 5)]
+        cover(arguments[0], boxes)
+    elif command == "compare" and len(arguments) == 4:
+        sys.exit(compare(*arguments))
+    else:
+        fail("usage: def_nets.py patches DEF OUT | routing DEF NAMES OUT | compare START FINAL ROUTED NAMES | cover DEF NAME X1 Y1 X2 Y2 ...")
