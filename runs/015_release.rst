@@ -5,8 +5,9 @@ Release 1.0 is the signed-off block ``lsu`` and its ECO database ``lsu_eco``
 from the ``make signoff`` of commit c6f347f (the run record *Closure under
 the frozen outline*). No design, constraint or flow file changed after that
 run; the commits after it change records, documents and the scripts that
-print the path tables. The release commit carries the tag ``v1.0``, and the
-README names it.
+print the path tables. The release commit is e0ca334, and the README names
+it. The repository carries no tag ``v1.0``, because only the main branch
+lands, so a release is named by its commit alone.
 
 Release bars
 ------------

@@ -67,6 +67,15 @@ def main():
             f"{figures['cells_resized']} resized, {figures['eco_instance_change_pct']:.3f}% of the instances.",
         ]
 
+    # Give the share of rewired cells, which the frozen check does not count
+    if level == "lsu_byte_eco":
+        log = handoff_dir.parent / "logs" / "check_rewired.log"
+        summary = [line for line in log.read_text().splitlines() if " changed, " in line] if log.is_file() else []
+        if len(summary) != 1 or "check_rewired: PASS" not in log.read_text():
+            say(f"FAIL no passing instance-change check in {log}")
+            return 1
+        lines.append("Metal-only change, rewired cells: " + summary[0].removeprefix("check_rewired: ") + ".")
+
     handoff_dir.mkdir(parents=True, exist_ok=True)
     note = handoff_dir / "NOTE.txt"
     note.write_text("\n".join(lines) + "\n")

@@ -32,7 +32,7 @@ scripts only.
 
 ## Release 1.0
 
-Release 1.0 is commit e0ca334, tagged `v1.0`. It hands over the signed-off
+Release 1.0 is commit e0ca334. It hands over the signed-off
 block `lsu` and its ECO database `lsu_eco` from the `make signoff` of
 c6f347f; the commits after c6f347f change records, documents and the
 path-table scripts only. On that run's
