@@ -79,16 +79,16 @@ byte-eco-signoff:
 	status=$$?; tail -n 40 $(BYTE_LOGS)/signoff.log; exit $$status
 
 # The project's own checks on the database that make byte-eco built, and the share of rewired cells
-# The share check must fail on a netlist whose two-input cells all have their A and B pins swapped.
+# The share check must fail on a netlist in which pins A and B are renamed to each other.
 byte-eco-checks:
 	@failed=0; \
 	echo "byte-eco-checks: rewired cells, log $(BYTE_LOGS)/check_rewired.log"; \
 	python3 scripts/check_rewired.py $(ECO_BUILD)/6_final.v $(BYTE_BUILD)/6_final.v > $(BYTE_LOGS)/check_rewired.log 2>&1 || failed=$$((failed + 1)); \
 	grep -v "^check_rewired: changed" $(BYTE_LOGS)/check_rewired.log; \
-	echo "byte-eco-checks: planted fault, every A and B pin swapped"; \
+	echo "byte-eco-checks: planted fault, pins A and B renamed on every line"; \
 	sed -e 's/\.A(/.SWAP(/' -e 's/\.B(/.A(/' -e 's/\.SWAP(/.B(/' $(BYTE_BUILD)/6_final.v > $(BYTE_BUILD)/fault_swapped.v; \
 	if python3 scripts/check_rewired.py $(ECO_BUILD)/6_final.v $(BYTE_BUILD)/fault_swapped.v > $(BYTE_LOGS)/fault_rewired.log 2>&1; then \
-	  echo "byte-eco-checks: FAIL the share check passed the swapped netlist"; failed=$$((failed + 1)); \
+	  echo "byte-eco-checks: FAIL the share check passed the netlist with pins A and B renamed"; failed=$$((failed + 1)); \
 	else \
 	  tail -n 1 $(BYTE_LOGS)/fault_rewired.log; \
 	fi; \
