@@ -13,8 +13,8 @@ after the launch register. Times are in ps, the unit of the constraints, in the 
 With --signoff SIGNOFF_REPORT (the sign-off run's own OUT/timing/MODE/CORNER/setup.rpt or hold.rpt)
 a last column gives the sign-off run's slack for the same start and end point, or "not listed" where
 its report does not list that path. The slack of this session read up to 0.9 ps above the sign-off
-run's on input-port paths; this session loads both corners where the sign-off timing loads one, which
-may be the cause (not checked).
+run's on input-port paths. Loading one corner alone, as the sign-off timing does, did not close the
+gap (+15.6 ps against +14.4 ps on the worst func path at SS of the c6f347f run), so its cause is open.
 
 Usage: python3 scripts/timing_paths.py [--group NAME] [--count N] [--signoff SIGNOFF_REPORT] REPORT
 Exits with status 1, naming the reason, when a report holds no path or a path cannot be read.
