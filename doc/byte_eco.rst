@@ -143,10 +143,17 @@ and changed M6 and M7. To hold every other wire, a second OpenROAD session
 every other net into a special net whose wires and vias are special shapes,
 and routes the changed nets alone. ``flow/def_nets.py`` reads the router's
 patches from the DEF, which the wire path iterator leaves out. The main
-session then copies the routing of the changed nets into the database,
-checks that every changed net carries the routing session's wires and every
-other net its start wires, and that no cell changed master, place or
-orientation, and writes ``6_final.odb``, ``.v``, ``.def`` and ``.spef``.
+session then copies the routing of the changed nets into the database and
+checks the rules around them with the router's checker, every net regular.
+The router places min-area patches beside its vias without holding the
+corner spacing of M2 and M3 (20 nm) to the special shapes, so the check
+finds patches that meet a kept wire corner to corner. The stage stretches
+each such patch across the short side of its marker, so that the patch
+faces the neighbour at the line spacing of 18 nm, and checks again, for at
+most four rounds. It then checks that every changed net carries the wires
+that were copied in and every other net its start wires, and that no cell
+changed master, place or orientation, and writes ``6_final.odb``, ``.v``,
+``.def`` and ``.spef``.
 There is no Vt swap, resizing or buffering in this level, because each would
 change a master or add a cell.
 

@@ -302,11 +302,8 @@ set handle [open $build_dir/eco_nets.txt w]
 puts $handle [join [lmap net $changed_nets {$net getName}] \n]
 close $handle
 file mkdir $build_dir/logs
+set changed_names [lmap net $changed_nets {$net getName}]
 progress "wrote eco_patched.def, routing [llength $changed_nets] nets"
-if {[catch {exec openroad -exit -no_init -threads $threads $flow_dir/byte_eco_route.tcl > $build_dir/logs/byte_eco_route.log 2>@1}]} {
-  fail "the routing session failed, see logs/byte_eco_route.log"
-}
-progress "routing session done"
 
 # Copy the new wires into the database
 # Each net's routing statement of the scratch DEF is encoded point by point, as the DEF reader does.
@@ -367,16 +364,102 @@ proc encode {net tokens} {
   $encoder end
 }
 
+# Route, copy and check until no rule is broken
+# The router puts min-area patches beside its vias without holding the corner spacing of M2 and M3
+# to the kept wires (8 corner spacing markers in a development run, each between a patch and a kept
+# wire; blocking the markers or routing the kept neighbours again gave the same 8). The stage checks
+# the changed nets' surroundings with every net regular, and stretches each such patch across the
+# short side of its marker, so that it faces the neighbour at line spacing, until the check is clean.
+if {[catch {exec openroad -exit -no_init -threads $threads $flow_dir/byte_eco_route.tcl \
+    > $build_dir/logs/byte_eco_route.log 2>@1}]} {
+  fail "the routing session failed, see logs/byte_eco_route.log"
+}
 if {[catch {exec python3 $flow_dir/def_nets.py routing $build_dir/eco_routed.def $build_dir/eco_nets.txt \
     $build_dir/eco_routing.txt} message]} {
   fail $message
 }
-set handle [open $build_dir/eco_routing.txt]
-while {[gets $handle line] >= 0} {
-  lassign $line name tokens
-  encode [$block findNet $name] $tokens
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {1} {incr round} {
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set handle [open $build_dir/eco_routing.txt]
+  while {[gets $handle line] >= 0} {
+    lassign $line name tokens
+    encode [$block findNet $name] $tokens
+  }
+  close $handle
+
+  # Check the rules around the changed nets
+  set xs {}
+  set ys {}
+  foreach {- x y} [regexp -all -inline {\( (-?\d+) (-?\d+)} \
+      [regsub -all {RECT \([^)]*\)} [exec cat $build_dir/eco_routing.txt] {}]] {
+    lappend xs $x
+    lappend ys $y
+  }
+  set margin [expr {2 * $dbu}]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  # The router's checker keeps the layout that it read first, so each round checks in a session of its own.
+  set check_file $report_dir/byte_eco_check_$round.rpt
+  file delete -force $check_file
+  write_db $build_dir/eco_check.odb
+  if {[catch {exec env CHECK_DB=$build_dir/eco_check.odb CHECK_BOX=$box CHECK_REPORT=$check_file \
+      openroad -exit -no_init -threads $threads $flow_dir/byte_eco_check.tcl > $build_dir/logs/byte_eco_check_$round.log 2>@1}]} {
+    fail "the rule check failed, see logs/byte_eco_check_$round.log"
+  }
+  set text ""
+  if {[file exists $check_file]} {
+    set handle [open $check_file]
+    set text [read $handle]
+    close $handle
+  }
+  set markers {}
+  foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name in $changed_names} {
+        lappend markers [list $name $type $sources $layer $x1 $y1 $x2 $y2]
+        break
+      }
+    }
+  }
+  set count [regexp -all {violation type:} $text]
+  if {$count == 0 && [string length [string trim $text]] > 0} {
+    fail "$check_file could not be read"
+  }
+  progress "round $round: [llength $markers] rule markers on changed nets ($count in the box)"
+  if {[llength $markers] == 0} {
+    break
+  }
+  if {$round == 4} {
+    fail "rule markers on changed nets are left after $round rounds, see $check_file"
+  }
+
+  # Stretch the patch at each marker
+  set handle [open $build_dir/eco_markers.txt w]
+  foreach marker $markers {
+    lassign $marker name type sources layer x1 y1 x2 y2
+    progress "round $round: $type on $layer, $sources"
+    if {$type ne "Corner Spacing"} {
+      fail "$type on $layer between $sources, which the stage does not repair"
+    }
+    puts $handle [list $name $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  }
+  close $handle
+  if {[catch {exec python3 $flow_dir/def_nets.py widen $build_dir/eco_routing.txt $build_dir/eco_markers.txt \
+      $build_dir/eco_routing_widened.txt} message]} {
+    fail $message
+  }
+  foreach line [split $message \n] {
+    progress "round $round: $line"
+  }
+  file rename -force $build_dir/eco_routing_widened.txt $build_dir/eco_routing.txt
 }
-close $handle
 progress "copied the routing of [llength $changed_nets] nets"
 
 # Write the views
@@ -403,7 +486,7 @@ close $views
 # Every changed net must carry the routing session's wires, and every other net its start wires.
 set failures {}
 if {[catch {exec python3 $flow_dir/def_nets.py compare $start_dir/6_final.def $build_dir/6_final.def \
-    $build_dir/eco_routed.def $build_dir/eco_nets.txt} message]} {
+    $build_dir/eco_routing.txt $build_dir/eco_nets.txt} message]} {
   lappend failures "the net comparison failed: $message"
 }
 puts $report $message

@@ -42,6 +42,8 @@ puts -nonewline $handle [string map [list $section \n] $text]
 close $handle
 read_def $build_dir/eco_patched_routing.def
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
 set handle [open $build_dir/eco_nets.txt]
 set changed_names [split [string trim [read $handle]] \n]
 close $handle
@@ -66,7 +68,6 @@ close $handle
 # Each kept net becomes a special net whose wires and vias are special shapes, so that the router
 # takes them as fixed and routes only the changed nets. Left as regular wires, the router moves some
 # neighbours and the clock trunk to clear its own violations.
-set tech [[ord::get_db] getTech]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set iterator [odb::dbWirePathItr]

@@ -61,19 +61,19 @@ def write_routing(def_path, names_path, out_path):
     print(f"def_nets: routing of {len(list(filter(None, names)))} nets")
 
 
-def compare(start_path, final_path, routed_path, names_path):
-    """Check that only the listed nets changed, each to the routing session's wires, and list the layers."""
+def compare(start_path, final_path, routing_path, names_path):
+    """Check that only the listed nets changed, each to the routing that was copied in, and list the layers."""
     start = statements(start_path)
     final = statements(final_path)
-    routed = statements(routed_path)
+    routed = read_routing(routing_path)
     with open(names_path) as handle:
         changed = set(filter(None, handle.read().split("\n")))
     failures = []
     layers = set()
     for name, statement in final.items():
         if name in changed:
-            if routing(statement).split() != routing(routed[name]).split():
-                failures.append(f"the routing of {name} differs from the routing session's")
+            if name not in routed or routing(statement).split() != routed[name].split():
+                failures.append(f"the routing of {name} differs from the routing that was copied in")
             old = routing(start[name]) if name in start else ""
             for token in (routing(statement) + " " + old).split():
                 via = VIA_LAYERS.match(token)
@@ -93,6 +93,64 @@ def compare(start_path, final_path, routed_path, names_path):
     held = len(final) - len(changed)
     print(f"def_nets: {len(changed)} nets changed, {held} nets kept their routing, layers changed: {', '.join(sorted(layers))}")
     return 1 if failures else 0
+
+
+def read_routing(path):
+    nets = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.fullmatch(r"\{(.*?)\} \{(.*)\}\n?", line)
+            if not match:
+                fail(f"{path}: unparsed line: {line[:80]}")
+            nets[match.group(1)] = match.group(2)
+    return nets
+
+
+def widen(routing_path, markers_path, out_path):
+    """Stretch the patch of each marker's net across the marker's short side, so that the patch and
+    the neighbour face each other at line spacing instead of meeting corner to corner.
+
+    Each marker line: net layer x1 y1 x2 y2, in database units.
+    """
+    nets = read_routing(routing_path)
+    patch = re.compile(r"(\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \))")
+    with open(markers_path) as handle:
+        markers = [line.split() for line in handle if line.strip()]
+    for name, layer, *box in markers:
+        x1, y1, x2, y2 = map(int, box)
+        if name not in nets:
+            fail(f"net {name} of a marker has no routing")
+        found = None
+        for path in re.split(r"(?=\bNEW )", nets[name]):
+            words = path.split()
+            if len(words) < 2 or words[1] != layer:
+                continue
+            for text, px, py, a, b, c, d in patch.findall(path):
+                px, py = int(px), int(py)
+                rect = [px + int(a), py + int(b), px + int(c), py + int(d)]
+                if rect[0] <= x2 and rect[2] >= x1 and rect[1] <= y2 and rect[3] >= y1:
+                    found = (text, px, py, rect)
+        if not found:
+            fail(f"no patch of {name} on {layer} touches the marker at {x1} {y1} {x2} {y2}")
+        text, px, py, rect = found
+        if rect[0] < x2 and rect[2] > x1 and rect[1] < y2 and rect[3] > y1:
+            fail(f"the marker at {x1} {y1} {x2} {y2} lies inside the patch {text} of {name}")
+        if x2 - x1 <= y2 - y1:
+            if x1 >= rect[2]:
+                rect[2] = x2 + 3
+            else:
+                rect[0] = x1 - 3
+        else:
+            if y1 >= rect[3]:
+                rect[3] = y2 + 3
+            else:
+                rect[1] = y1 - 3
+        new = f"( {px} {py} ) RECT ( {rect[0] - px} {rect[1] - py} {rect[2] - px} {rect[3] - py} )"
+        nets[name] = nets[name].replace(text, new, 1)
+        print(f"def_nets: {name} {layer}: {text} becomes {new}")
+    with open(out_path, "w") as out:
+        for name, tokens in nets.items():
+            out.write(f"{{{name}}} {{{tokens}}}\n")
 
 
 def cover(def_path, boxes):
@@ -129,7 +187,9 @@ if __name__ == "__main__":
     elif command == "cover" and len(arguments) >= 6 and (len(arguments) - 1) % 5 == 0:
         boxes = [(arguments[i], *map(int, arguments[i + 1:i + 5])) for i in range(1, len(arguments), 5)]
         cover(arguments[0], boxes)
+    elif command == "widen" and len(arguments) == 3:
+        widen(*arguments)
     elif command == "compare" and len(arguments) == 4:
         sys.exit(compare(*arguments))
     else:
-        fail("usage: def_nets.py patches DEF OUT | routing DEF NAMES OUT | compare START FINAL ROUTED NAMES | cover DEF NAME X1 Y1 X2 Y2 ...")
+        fail("usage: def_nets.py patches DEF OUT | routing DEF NAMES OUT | widen ROUTING MARKERS OUT | compare START FINAL ROUTING NAMES | cover DEF NAME X1 Y1 X2 Y2 ...")
