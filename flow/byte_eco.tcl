@@ -367,7 +367,7 @@ proc encode {net tokens} {
 # Route, copy and check until no rule is broken
 # The router puts min-area patches beside its vias without holding the corner spacing of M2 and M3
 # to the kept wires (8 corner spacing markers in a development run, each between a patch and a kept
-# wire; blocking the markers or routing the kept neighbours again gave the same 8). The stage checks
+# wire). The stage checks
 # the changed nets' surroundings with every net regular, and stretches each such patch across the
 # short side of its marker, so that it faces the neighbour at line spacing, until the check is clean.
 if {[catch {exec openroad -exit -no_init -threads $threads $flow_dir/byte_eco_route.tcl \

@@ -62,6 +62,48 @@ The stage fails on any violation left, and stops the router at 20 iterations.
      - 80, 2, 1, 0
      - routed
 
+Corner spacing beside the router's patches
+------------------------------------------
+
+A sign-off run of that development database passed every check but two::
+
+    FAIL  routing      5 of 7 items passed
+      fail rules/Corner_Spacing/M2: 1 ... _00047_ and u_pipe0.u_dir.g_file[1].u_ram.rdata[21] at 66.337 114.309 um
+      fail rules/Corner_Spacing/M3: 7 ... _00040_ and _06502_ at 60.507 109.919 um, ...
+    FAIL  drc          3 of 5 items passed
+      fail rule/M3.S.6: 4 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+Each of the 8 markers lies between a min-area patch that the router put
+beside one of its vias on a changed net (``RECT ( -9 17 9 34 )`` over a
+VIA34, for example) and the corner of a kept wire, 18 nm apart on one axis
+and 0 to 3 nm on the other. The router's own count stayed at 0 because it
+does not hold the corner spacing rule (20 nm) against special shapes. These
+repairs were tried on the development copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Result
+   * - Routing blockage over each marker, 30 nm around, next round
+     - the router could no longer reach a pin of ``_00047_`` (2 violations)
+   * - Routing blockage over each marker itself, next round
+     - not known: the check ran in the routing stage's own session, and
+       the checker kept the layout that it read first
+   * - The kept net of each marker routed again with the changed nets
+     - not known, for the same reason
+   * - Each patch stretched across the short side of its marker, so that it
+       faces the kept wire at the line spacing of 18 nm, and the check run
+       in a session of its own
+     - 0 markers on changed nets in the next check
+
+The stage now checks the surroundings of the changed nets after it copies
+their wires in, with ``drt::check_drc`` in a session of its own, and
+stretches the patches until no marker is left on a changed net, for at most
+four rounds. One round was needed. The markers of the check that involve no
+changed net (15 in the box) lie at the box's edge, where wires are cut, and
+are the same in both rounds.
+
 Result of the development run
 -----------------------------
 
@@ -101,9 +143,10 @@ extracted SPEF, the worst slack of the design did not move.
 The sign path loses about 120 ps, because the spares sit 32 to 39 um from
 the size flip-flops and the sign gate, so each new input crosses that
 distance and back. The register comparison found the ECO netlist equal to
-the synthesized patched netlist, and a sign-off run of the development
-database passed every check up to power, the frozen check among them (10 of
-10 items).
+the synthesized patched netlist. The sign-off run of the development database
+before the patch repair passed every check but routing and DRC (and the
+record, which has no row for a development copy), the frozen check among
+them (10 of 10 items).
 
 Layers
 ------

@@ -1,6 +1,6 @@
 # Worst paths of one mode, corner and side of a sign-off run, for scripts/timing_paths.py
 # Environment: SIGNOFF_OUT (the run's folder), MODE, CORNER (SS or FF), SIDE (max or min), GROUP
-# (default clk), COUNT (default 5) and REPORT.
+# (default clk), COUNT (default 5), REPORT, and THROUGH (pins that the paths must pass, optional).
 
 set shift_timing 1
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow openroad_setup.tcl]
@@ -40,8 +40,16 @@ set_propagated_clock [all_clocks]
 
 # The path report with input pins: the delay on an input pin is its net's, on an output pin its cell's.
 set report $::env(REPORT)
+set through {}
+if {[info exists ::env(THROUGH)]} {
+  set pins [get_pins -quiet $::env(THROUGH)]
+  if {[llength $pins] == 0} {
+    fail "no pin matches $::env(THROUGH)"
+  }
+  set through [list -through $pins]
+}
 report_checks -path_delay $side -scenes $corner -group_path_count $count -endpoint_path_count 1 \
-  -path_group $group -fields {input_pins fanout capacitance slew} -digits 4 > $report
+  -path_group $group -fields {input_pins fanout capacitance slew} -digits 4 {*}$through > $report
 if {![regexp {Startpoint: } [exec cat $report]]} {
   fail "no $side path in group $group of mode $mode at $corner"
 }
