@@ -168,6 +168,38 @@ decaps. ``make byte-eco-checks`` runs it, and also runs it on a netlist whose
 two-input cells have their A and B pins swapped, which it must fail.
 
 
+Files
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``eco/byte_sign.patch``
+     - RTL change in ``lsu_align``, applied after the extension parity
+       patches.
+   * - ``eco/byte_sign_tb.patch``
+     - Reference model change and the ``byte_sign`` run.
+   * - ``eco/byte_sign.inc``
+     - The ``byte-eco`` targets, included from the top Makefile.
+   * - ``flow/byte_eco.tcl``
+     - The rewiring, the copy of the new wires, the rule check and the
+       patch repair, the comparisons and the reports (OpenROAD).
+   * - ``flow/byte_eco_route.tcl``
+     - The routing session that holds every other net.
+   * - ``flow/byte_eco_check.tcl``
+     - The rule check of one round.
+   * - ``flow/def_nets.py``
+     - DEF reading for the stage: patches, routing, M2 count over the
+       spares, patch stretching and the net comparison.
+   * - ``scripts/check_rewired.py``
+     - Share of rewired cells against the start netlist.
+   * - ``signoff/lsu_byte_eco.toml``, ``designs/lsu_byte_eco.json``
+     - The ``lsu_byte_eco`` sign-off level, on the patched sources.
+
+
 Running the ECO
 ===============
 
@@ -206,3 +238,37 @@ to ``build/lsu_byte_eco``.
        on the synthesized patched netlist.
    * - ``byte-eco-handoff``
      - Writes the hand-off views.
+
+
+Results
+=======
+
+The byte ECO's targets of commit 0e0b6dd, on the ``lsu_eco`` database of the
+``make signoff`` of 16e041b, gave ``SIGNOFF PASS lsu_byte_eco``. The figures
+below come from that run (the run record *Release 1.1*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Result
+   * - Cells rewired
+     - 14 (0.032%), 0 added, removed, moved or resized
+   * - Nets routed again
+     - 22, every other net's routing unchanged
+   * - Layers changed
+     - M1 to M7, V1 to V6
+   * - Sign path, setup at SS
+     - +70.2 ps (pipe 0), +71.7 ps (pipe 1), from +191.1 and +177.0 ps
+   * - Extend flag, setup at SS
+     - +801.7 ps (pipe 0), +776.3 ps (pipe 1)
+   * - Hold of the changed paths at FF
+     - +70.1 ps at least
+   * - Worst slack of the design
+     - setup at SS +15.1 ps, hold at FF +15.1 ps (sign-off)
+   * - Register comparison
+     - equal to the synthesized patched netlist
+   * - Testbench
+     - 12 of 12 runs pass on the patched RTL, 11 of 12 fail on the RTL of
+       ``lsu_eco``

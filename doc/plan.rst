@@ -24,7 +24,8 @@ integration duties of the chip are in *Erromango-LSU integration notes*.
    * - Top module
      - ``erromango_lsu``
    * - Sign-off levels
-     - ``lsu`` (the frozen design), ``lsu_eco`` (the ECO database)
+     - ``lsu`` (the frozen design), ``lsu_eco`` (the ECO database),
+       ``lsu_byte_eco`` (the metal-only byte sign ECO on ``lsu_eco``)
    * - Clocks
      - ``clk`` (1111 ps), ``rp_clk`` (5000 ps, asynchronous to ``clk``)
    * - Resets
@@ -591,6 +592,11 @@ netlist change is a script on the routed database. The ECO database has its
 own sign-off level, ``lsu_eco``, with the same limits and the frozen outline,
 pins and macro placement. The ECO's instance count and final timing go into
 the hand-off note.
+
+A second change, taken after release 1.0 on the ``lsu_eco`` database with
+the spare gates alone and no change of the base layers, sign-extends signed
+loads of one byte. Its level is ``lsu_byte_eco`` (*Byte sign-extension
+ECO*).
 
 
 Verification

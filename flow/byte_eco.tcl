@@ -367,9 +367,9 @@ proc encode {net tokens} {
 # Route, copy and check until no rule is broken
 # The router puts min-area patches beside its vias without holding the corner spacing of M2 and M3
 # to the kept wires (8 corner spacing markers in a development run, each between a patch and a kept
-# wire). The stage checks
-# the changed nets' surroundings with every net regular, and stretches each such patch across the
-# short side of its marker, so that it faces the neighbour at line spacing, until the check is clean.
+# wire). The stage checks the changed nets' surroundings with every net regular, and stretches each
+# such patch across the short side of its marker, so that it faces the neighbour at line spacing,
+# until the check is clean.
 if {[catch {exec openroad -exit -no_init -threads $threads $flow_dir/byte_eco_route.tcl \
     > $build_dir/logs/byte_eco_route.log 2>@1}]} {
   fail "the routing session failed, see logs/byte_eco_route.log"
@@ -483,7 +483,7 @@ puts $views "}"
 close $views
 
 # Compare the nets with the start
-# Every changed net must carry the routing session's wires, and every other net its start wires.
+# Every changed net must carry the wires that were copied in, and every other net its start wires.
 set failures {}
 if {[catch {exec python3 $flow_dir/def_nets.py compare $start_dir/6_final.def $build_dir/6_final.def \
     $build_dir/eco_routing.txt $build_dir/eco_nets.txt} message]} {

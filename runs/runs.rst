@@ -220,3 +220,33 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 44,051 lsu, 44,071 lsu_eco
      - 7,010 lsu, 7,012 lsu_eco
+   * - Byte sign ECO, development copy on the lsu_eco database of the c6f347f run (runs/016)
+     - e2ae437 to 0e0b6dd (development copies of the stage)
+     - ECO stage and sign-off run: 8 corner spacing markers beside the router's patches, then 0 after the patch repair
+     - +14.5 (stage's timing)
+     - 0
+     - +15.1 at FF (stage's timing)
+     - 0
+     - 0 router; 8 at sign-off before the repair
+     - 44,071
+     - 7,012
+   * - make signoff of lsu and lsu_eco (fresh clone beside the checkout, empty build folder), then the byte sign ECO's targets in the same clone (runs/017)
+     - 16e041b, 0e0b6dd
+     - GDS, own checks at all three levels, SIGNOFF PASS for lsu (28 checks), lsu_eco (29) and lsu_byte_eco (29), goals judged
+     - +14.4 lsu, +14.5 lsu_eco, +15.1 lsu_byte_eco (sign-off)
+     - 0
+     - +15.1 at FF, both modes, every level (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 44,051 lsu, 44,071 lsu_eco and lsu_byte_eco
+     - 7,010 lsu, 7,012 lsu_eco and lsu_byte_eco
+   * - Release 1.1 bars on the databases of the row above: signoff run --release at three levels, make handoff eco-handoff byte-eco-handoff (runs/017)
+     - 16e041b, 0e0b6dd
+     - SIGNOFF PASS for lsu (29 checks), lsu_eco (30) and lsu_byte_eco (30) with --release; every hand-off view of the three levels
+     - +14.4 lsu, +14.5 lsu_eco, +15.1 lsu_byte_eco (sign-off)
+     - 0
+     - +15.1 at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 44,051 lsu, 44,071 lsu_eco and lsu_byte_eco
+     - 7,010 lsu, 7,012 lsu_eco and lsu_byte_eco

@@ -15,32 +15,41 @@ in ASAP7 at 900 MHz with 16 SRAM macros (8 x fakeram7_128x64 for the TLBs,
 
 ## Status
 
-Both levels are signed off at commit c6f347f: `make signoff` in a fresh clone
-with an empty build folder gave **`SIGNOFF PASS lsu`** (28 checks) and
-**`SIGNOFF PASS lsu_eco`** (29 checks), with the project's own checks
-and their planted faults passing on both levels. Every figure below comes
-from that run ([Closure under the frozen outline](runs/014_closure.rst))
-unless its row names another.
-Open: nothing in `signoff/pending`. Estimates and limits of what was
-checked: SRAM paths, power and IR drop rest on the macros' typical-only
-views and stated power; the kit has no antenna rules and no LVS deck; DRC
-judges the sample that the sign-off command draws; two mutants survive that
-no interface-legal stimulus tells apart. CI (`.ci/run`) passed on clean
-clones of c6f347f and 059d271 (8 passed, 0 failed), with an empty HOME;
-the commits after c6f347f change records, documents and the path-table
-scripts only.
+Three levels are signed off: the block `lsu`, its extension parity ECO
+`lsu_eco`, and the metal-only byte sign-extension ECO `lsu_byte_eco` on top
+of it. `make signoff` of commit 16e041b, in a fresh clone with an empty build
+folder, gave **`SIGNOFF PASS lsu`** (28 checks) and **`SIGNOFF PASS
+lsu_eco`** (29 checks), with the project's own checks and their planted
+faults passing on both levels. In the same clone and build folder, the
+byte ECO's targets of commit 0e0b6dd (`make byte-eco byte-eco-bench
+byte-eco-bench-frozen byte-eco-signoff byte-eco-checks`) gave **`SIGNOFF
+PASS lsu_byte_eco`** (29 checks) with its own checks passing. The commits
+between the two change no input of the first two levels. The record
+[Release 1.1](runs/017_release_1_1.rst) gives these runs, and every figure
+below comes from them unless its row names another run.
+Open: nothing in `signoff/pending`. Not met as the release plan asked: the
+three levels were not built by one `make signoff` of one commit (see the
+record). Estimates and limits of what was checked: SRAM paths, power and IR
+drop rest on the macros' typical-only views and stated power; the kit has no
+antenna rules and no LVS deck; DRC judges the sample that the sign-off
+command draws; two mutants survive that no interface-legal stimulus tells
+apart. CI (`.ci/run`) passed on a clean clone of 0e0b6dd (9 passed, 0
+failed), with an empty HOME.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit e0ca334. It hands over the signed-off
-block `lsu` and its ECO database `lsu_eco` from the `make signoff` of
-c6f347f; the commits after c6f347f change records, documents and the
-path-table scripts only. On that run's
-databases, `signoff run signoff/lsu.toml --release` and `signoff run
-signoff/lsu_eco.toml --release` gave **`SIGNOFF PASS lsu`** (29 checks) and **`SIGNOFF PASS lsu_eco`** (30), with nothing open, and
-`make handoff eco-handoff` wrote every view of both levels
-([Release 1.0](runs/015_release.rst), [hand-off note](doc/handoff.rst)).
-Estimates and unchecked items are those listed under Status.
+Release 1.1 is commit 221bb80. It adds `lsu_byte_eco`, in which signed
+loads of one byte are sign-extended like those of 2 and 4 bytes
+([Byte sign-extension ECO](doc/byte_eco.rst)). The change rewires five spare
+gates and two start cells in each pipe (14 cells, 0.032%), adds, moves and
+resizes no cell, and reroutes 22 nets with every other wire held. On the
+databases of the runs above, `signoff run ... --release` gave **`SIGNOFF
+PASS`** at all three levels (lsu 29 checks, lsu_eco 30, lsu_byte_eco
+30 checks), and `make handoff eco-handoff byte-eco-handoff` wrote
+every view ([hand-off note](doc/handoff.rst)).
+
+Release 1.0 is commit e0ca334 ([Release 1.0](runs/015_release.rst)). Only
+the main branch lands, so releases are named by commit, not by tag.
 
 ## Targets
 
@@ -67,12 +76,15 @@ Estimates and unchecked items are those listed under Status.
 | Line and branch coverage | 90% | 100% lines, 98.6% branches |
 | Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 |
 | ECO | under 1% of instances; pins, outline and macros kept | 0.091% (20 added, 14 rewired), 51 rerouted nets; frozen check passed; clock insertion 288.4 ps, skew 50.2 ps |
+| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | 0 added, 14 rewired (0.032%), 22 rerouted nets, every other wire held; frozen check (base layers, V7 to M9) passed; sign path +70.2 ps (pipe 0) and +71.7 ps (pipe 1) at SS; hold +15.1 ps at FF before and after; clock insertion 288.4 ps, skew 50.2 ps |
 
 ## Running
 
 You need the `signoff` sign-off command, Yosys (with `read_slang`), OpenROAD,
 Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform in `$FLOW_HOME`.
-Rumur runs the protocol models (`make model`, outside CI).
+Rumur runs the protocol models (`make model`) and their planted faults,
+which `make signoff` runs too, so `make signoff` needs it
+(`apt-get install rumur`). CI does not.
 
 The test command, which CI runs from `.ci/run`:
 
@@ -81,21 +93,25 @@ The test command, which CI runs from `.ci/run`:
 
 `make ci` runs synthesis, the floorplan with the power grid, scan and
 placement, the constraint checks in both modes, the floorplan and scan target
-check and `signoff run signoff/lsu.toml --early build/lsu/3_place.odb`.
+check, `signoff run signoff/lsu.toml --early build/lsu/3_place.odb`, and the
+testbench on a copy with both ECOs' patches (`make byte-eco-bench`).
 `make bench` runs the testbench alone.
 
-`make signoff` (outside CI, about three and a half hours at eight threads
-from an empty build folder) builds the design to GDS (synthesis, floorplan,
+`make signoff` (outside CI, about three hours at eight threads from an
+empty build folder: 2 h 17 min for `lsu` and `lsu_eco` in the run of 16e041b,
+and 44 min for the byte sign ECO level) builds the design to GDS (synthesis, floorplan,
 placement, clock tree, routing, finish with the hold repair on the routed
 database and the Vt swap, GDS stream), runs the project's own checks on the
 final layout and their planted faults, then `signoff run signoff/lsu.toml
 --record`, then the ECO level (`make eco eco-bench eco-signoff`) and the
-same own checks on the ECO database (`make eco-checks`). It fails when any
-of them fails. Each stage is redone only when the content of its inputs
+same own checks on the ECO database (`make eco-checks`), then the byte sign
+ECO level (`make byte-eco byte-eco-bench byte-eco-bench-frozen
+byte-eco-signoff`) and its checks (`make byte-eco-checks`). It fails when
+any of them fails. Each stage is redone only when the content of its inputs
 changes. The flow runs at eight threads (`THREADS` in the Makefile), at
 which it repeats exactly.
 
-`make handoff` and `make eco-handoff` write the hand-off views of each level
+`make handoff`, `make eco-handoff` and `make byte-eco-handoff` write the hand-off views of each level
 (GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC of both modes and
 a note) and fail when one is missing. See the
 [hand-off note](doc/handoff.rst).
@@ -116,7 +132,7 @@ SLVT share).
 | model/ | Murphi protocol models |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stage scripts |
-| eco/ | the extension parity ECO: patches, register comparison, make targets |
+| eco/ | the two ECOs: patches, register comparison, make targets |
 | scripts/ | the project's own checks, the hand-off note and the path tables of run records |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | plan, interface, integration notes, review table, protocol models, ECO, hand-off note |
