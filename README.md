@@ -38,7 +38,7 @@ failed), with an empty HOME.
 
 ## Releases
 
-Release 1.1 is commit 221bb80. It adds `lsu_byte_eco`, in which signed
+Release 1.1 is commit cb583ba. It adds `lsu_byte_eco`, in which signed
 loads of one byte are sign-extended like those of 2 and 4 bytes
 ([Byte sign-extension ECO](doc/byte_eco.rst)). The change rewires five spare
 gates and two start cells in each pipe (14 cells, 0.032%), adds, moves and
