@@ -33,8 +33,9 @@ record). Estimates and limits of what was checked: SRAM paths, power and IR
 drop rest on the macros' typical-only views and stated power; the kit has no
 antenna rules and no LVS deck; DRC judges the sample that the sign-off
 command draws; two mutants survive that no interface-legal stimulus tells
-apart. CI (`.ci/run`) passed on a clean clone of 0e0b6dd (9 passed, 0
-failed), with an empty HOME.
+apart. CI (`.ci/run`) passed on clean clones of 0e0b6dd and 819de49 (9
+passed, 0 failed), with an empty HOME; the commit after 819de49 changes the
+README only.
 
 ## Releases
 
@@ -44,8 +45,8 @@ loads of one byte are sign-extended like those of 2 and 4 bytes
 gates and two start cells in each pipe (14 cells, 0.032%), adds, moves and
 resizes no cell, and reroutes 22 nets with every other wire held. On the
 databases of the runs above, `signoff run ... --release` gave **`SIGNOFF
-PASS`** at all three levels (lsu 29 checks, lsu_eco 30, lsu_byte_eco
-30 checks), and `make handoff eco-handoff byte-eco-handoff` wrote
+PASS`** at all three levels (29 checks for `lsu`, 30 for `lsu_eco` and 30
+for `lsu_byte_eco`), and `make handoff eco-handoff byte-eco-handoff` wrote
 every view ([hand-off note](doc/handoff.rst)).
 
 Release 1.0 is commit e0ca334 ([Release 1.0](runs/015_release.rst)). Only
