@@ -100,29 +100,34 @@ eco-signoff:
 	@signoff run signoff/lsu_eco.toml -j $(THREADS) $(ECO_RECORD) > $(ECO_LOGS)/signoff.log 2>&1; \
 	status=$$?; tail -n 40 $(ECO_LOGS)/signoff.log; exit $$status
 
-# The project's own checks on the ECO database that make eco built: clock tree, scan shift,
-# SLVT share, four-state reset and floorplan, as make signoff runs them on the frozen layout
-eco-checks:
+# The project's own checks on an ECO database: clock tree, scan shift, SLVT share, four-state reset
+# and floorplan, as make signoff runs them on the frozen layout
+# $(1) name in the messages, $(2) build folder
+define eco_level_checks
 	@failed=0; \
-	echo "eco-checks: clock tree, log $(ECO_LOGS)/check_clock.log"; \
-	BUILD_DIR=$(ECO_BUILD) CLOCK_CHECK_DB=$(ECO_BUILD)/6_final.odb CLOCK_CHECK_SPEF=$(ECO_BUILD)/6_final.spef \
-	  $(OPENROAD) scripts/check_clock.tcl > $(ECO_LOGS)/check_clock.log 2>&1 || failed=$$((failed + 1)); \
-	grep "^check_clock:" $(ECO_LOGS)/check_clock.log | grep -v "arrival \|slew " | tail -n 20; \
-	echo "eco-checks: scan shift, log $(ECO_LOGS)/check_scan.log"; \
-	bash scripts/scan_shift_sim.sh $(ECO_BUILD)/6_final.v > $(ECO_LOGS)/check_scan.log 2>&1 || failed=$$((failed + 1)); \
-	tail -n 20 $(ECO_LOGS)/check_scan.log; \
-	echo "eco-checks: SLVT share, log $(ECO_LOGS)/check_vt.log"; \
-	CHECK_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(ECO_LOGS)/check_vt.log 2>&1 || failed=$$((failed + 1)); \
-	grep "^check_vt:" $(ECO_LOGS)/check_vt.log; \
-	echo "eco-checks: four-state reset, log $(ECO_LOGS)/check_reset.log"; \
-	bash scripts/reset_x_sim.sh $(ECO_BUILD)/1_synth.v > $(ECO_LOGS)/check_reset.log 2>&1 || failed=$$((failed + 1)); \
-	tail -n 5 $(ECO_LOGS)/check_reset.log; \
-	echo "eco-checks: floorplan, log $(ECO_LOGS)/check_floorplan.log"; \
-	BUILD_DIR=$(ECO_BUILD) CHECK_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(ECO_LOGS)/check_floorplan.log 2>&1 || failed=$$((failed + 1)); \
-	tail -n 30 $(ECO_LOGS)/check_floorplan.log; \
-	if [ $$failed -eq 0 ]; then echo "eco-checks: every check passed"; else echo "eco-checks: $$failed checks failed"; fi; \
+	echo "$(1): clock tree, log $(2)/logs/check_clock.log"; \
+	BUILD_DIR=$(2) CLOCK_CHECK_DB=$(2)/6_final.odb CLOCK_CHECK_SPEF=$(2)/6_final.spef \
+	  $(OPENROAD) scripts/check_clock.tcl > $(2)/logs/check_clock.log 2>&1 || failed=$$((failed + 1)); \
+	grep "^check_clock:" $(2)/logs/check_clock.log | grep -v "arrival \|slew " | tail -n 20; \
+	echo "$(1): scan shift, log $(2)/logs/check_scan.log"; \
+	bash scripts/scan_shift_sim.sh $(2)/6_final.v > $(2)/logs/check_scan.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 20 $(2)/logs/check_scan.log; \
+	echo "$(1): SLVT share, log $(2)/logs/check_vt.log"; \
+	CHECK_DB=$(2)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(2)/logs/check_vt.log 2>&1 || failed=$$((failed + 1)); \
+	grep "^check_vt:" $(2)/logs/check_vt.log; \
+	echo "$(1): four-state reset, log $(2)/logs/check_reset.log"; \
+	bash scripts/reset_x_sim.sh $(2)/1_synth.v > $(2)/logs/check_reset.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 5 $(2)/logs/check_reset.log; \
+	echo "$(1): floorplan, log $(2)/logs/check_floorplan.log"; \
+	BUILD_DIR=$(2) CHECK_DB=$(2)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(2)/logs/check_floorplan.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 30 $(2)/logs/check_floorplan.log; \
+	if [ $$failed -eq 0 ]; then echo "$(1): every check passed"; else echo "$(1): $$failed checks failed"; fi; \
 	exit $$failed
+endef
+
+eco-checks:
+	$(call eco_level_checks,eco-checks,$(ECO_BUILD))
 
 # Hand-off views of the ECO database that make eco built
 eco-handoff:

@@ -5,7 +5,7 @@ BYTE_LOGS := $(BYTE_BUILD)/logs
 BYTE_PATCHES := $(ECO_PATCHES) eco/byte_sign.patch eco/byte_sign_tb.patch
 BYTE_TB_PATCHES := eco/extension_parity.patch eco/extension_parity_tb.patch eco/byte_sign_tb.patch
 
-.PHONY: byte-eco-src byte-eco-bench byte-eco-bench-frozen byte-eco-synth byte-eco byte-eco-signoff byte-eco-checks byte-eco-handoff
+.PHONY: byte-eco-src byte-eco-bench byte-eco-bench-frozen byte-eco-synth byte-eco byte-eco-signoff byte-eco-checks byte-eco-level-checks byte-eco-handoff
 
 # Copy the sources and apply both ECOs' patches
 byte-eco-src:
@@ -78,7 +78,7 @@ byte-eco-signoff:
 	@signoff run signoff/lsu_byte_eco.toml -j $(THREADS) $(ECO_RECORD) > $(BYTE_LOGS)/signoff.log 2>&1; \
 	status=$$?; tail -n 40 $(BYTE_LOGS)/signoff.log; exit $$status
 
-# The project's own checks on the database that make byte-eco built, and the share of rewired cells
+# The share of rewired cells, then the project's own checks on the database that make byte-eco built
 # The share check must fail on a netlist in which pins A and B are renamed to each other.
 byte-eco-checks:
 	@failed=0; \
@@ -92,25 +92,12 @@ byte-eco-checks:
 	else \
 	  tail -n 1 $(BYTE_LOGS)/fault_rewired.log; \
 	fi; \
-	echo "byte-eco-checks: clock tree, log $(BYTE_LOGS)/check_clock.log"; \
-	BUILD_DIR=$(BYTE_BUILD) CLOCK_CHECK_DB=$(BYTE_BUILD)/6_final.odb CLOCK_CHECK_SPEF=$(BYTE_BUILD)/6_final.spef \
-	  $(OPENROAD) scripts/check_clock.tcl > $(BYTE_LOGS)/check_clock.log 2>&1 || failed=$$((failed + 1)); \
-	grep "^check_clock:" $(BYTE_LOGS)/check_clock.log | grep -v "arrival \|slew " | tail -n 20; \
-	echo "byte-eco-checks: scan shift, log $(BYTE_LOGS)/check_scan.log"; \
-	bash scripts/scan_shift_sim.sh $(BYTE_BUILD)/6_final.v > $(BYTE_LOGS)/check_scan.log 2>&1 || failed=$$((failed + 1)); \
-	tail -n 20 $(BYTE_LOGS)/check_scan.log; \
-	echo "byte-eco-checks: SLVT share, log $(BYTE_LOGS)/check_vt.log"; \
-	CHECK_DB=$(BYTE_BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(BYTE_LOGS)/check_vt.log 2>&1 || failed=$$((failed + 1)); \
-	grep "^check_vt:" $(BYTE_LOGS)/check_vt.log; \
-	echo "byte-eco-checks: four-state reset, log $(BYTE_LOGS)/check_reset.log"; \
-	bash scripts/reset_x_sim.sh $(BYTE_BUILD)/1_synth.v > $(BYTE_LOGS)/check_reset.log 2>&1 || failed=$$((failed + 1)); \
-	tail -n 5 $(BYTE_LOGS)/check_reset.log; \
-	echo "byte-eco-checks: floorplan, log $(BYTE_LOGS)/check_floorplan.log"; \
-	BUILD_DIR=$(BYTE_BUILD) CHECK_DB=$(BYTE_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(BYTE_LOGS)/check_floorplan.log 2>&1 || failed=$$((failed + 1)); \
-	tail -n 30 $(BYTE_LOGS)/check_floorplan.log; \
+	$(MAKE) --no-print-directory byte-eco-level-checks || failed=$$((failed + 1)); \
 	if [ $$failed -eq 0 ]; then echo "byte-eco-checks: every check passed"; else echo "byte-eco-checks: $$failed checks failed"; fi; \
 	exit $$failed
+
+byte-eco-level-checks:
+	$(call eco_level_checks,byte-eco-checks,$(BYTE_BUILD))
 
 # Hand-off views of the database that make byte-eco built
 byte-eco-handoff:

@@ -428,8 +428,11 @@ for {set round 1} {1} {incr round} {
     }
   }
   set count [regexp -all {violation type:} $text]
-  if {$count == 0 && [string length [string trim $text]] > 0} {
-    fail "$check_file could not be read"
+  if {![regexp {byte_eco_check: (\d+) markers} [exec cat $build_dir/logs/byte_eco_check_$round.log] -> checked]} {
+    fail "logs/byte_eco_check_$round.log gives no marker count"
+  }
+  if {$count != $checked} {
+    fail "$check_file holds $count markers of the $checked that the check found"
   }
   progress "round $round: [llength $markers] rule markers on changed nets ($count in the box)"
   if {[llength $markers] == 0} {

@@ -15,8 +15,8 @@ proc progress {message} {
 }
 
 # Read the patched layout
-# The session starts from the DEF, since the router crashed on special nets made in a session read
-# from the database.
+# Start the session from the DEF. Special nets made in a session read from a database are known to
+# crash the router, which was not tried here.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

@@ -120,8 +120,9 @@ def widen(routing_path, markers_path, out_path):
         x1, y1, x2, y2 = map(int, box)
         if name not in nets:
             fail(f"net {name} of a marker has no routing")
-        found = None
-        for path in re.split(r"(?=\bNEW )", nets[name]):
+        paths = re.split(r"(?=\bNEW )", nets[name])
+        found = []
+        for index, path in enumerate(paths):
             words = path.split()
             if len(words) < 2 or words[1] != layer:
                 continue
@@ -129,10 +130,10 @@ def widen(routing_path, markers_path, out_path):
                 px, py = int(px), int(py)
                 rect = [px + int(a), py + int(b), px + int(c), py + int(d)]
                 if rect[0] <= x2 and rect[2] >= x1 and rect[1] <= y2 and rect[3] >= y1:
-                    found = (text, px, py, rect)
-        if not found:
-            fail(f"no patch of {name} on {layer} touches the marker at {x1} {y1} {x2} {y2}")
-        text, px, py, rect = found
+                    found.append((index, text, px, py, rect))
+        if len(found) != 1:
+            fail(f"{len(found)} patches of {name} on {layer} touch the marker at {x1} {y1} {x2} {y2}, 1 expected")
+        index, text, px, py, rect = found[0]
         if rect[0] < x2 and rect[2] > x1 and rect[1] < y2 and rect[3] > y1:
             fail(f"the marker at {x1} {y1} {x2} {y2} lies inside the patch {text} of {name}")
         if x2 - x1 <= y2 - y1:
@@ -146,7 +147,8 @@ def widen(routing_path, markers_path, out_path):
             else:
                 rect[1] = y1 - 3
         new = f"( {px} {py} ) RECT ( {rect[0] - px} {rect[1] - py} {rect[2] - px} {rect[3] - py} )"
-        nets[name] = nets[name].replace(text, new, 1)
+        paths[index] = paths[index].replace(text, new, 1)
+        nets[name] = "".join(paths)
         print(f"def_nets: {name} {layer}: {text} becomes {new}")
     with open(out_path, "w") as out:
         for name, tokens in nets.items():
