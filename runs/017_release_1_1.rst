@@ -49,9 +49,17 @@ development copy, when the ``make signoff`` of 16e041b was two hours in,
 and a whole run of 0e0b6dd (about three hours) would not have ended in
 time. The ``signoff`` target of 0e0b6dd runs all three levels.
 
-After 0e0b6dd, ``flow/byte_eco.tcl`` changed in comments only, and
-``scripts/timing_paths.tcl`` gained the ``THROUGH`` option that the path
-tables below use. The release commit is the one that lands this record,
+After 0e0b6dd, ``scripts/timing_paths.tcl`` gained the ``THROUGH`` option
+that the path tables below use. Commit 6d0d292, after these runs, makes the
+stage cross-check the rule check's marker count against its report, lets
+the patch repair stretch only the patch on the path that touches the marker
+(failing when none or more than one does), changes a comment of the routing
+session, and gives ``eco-checks`` and ``byte-eco-checks`` one recipe for the
+shared checks. Run again in a separate folder from the same ``lsu_eco``
+database, the stage of 6d0d292 wrote a DEF identical to the signed-off one
+(5f92d9c78d252276), with the same 8 markers and one repair round, and
+``make eco-checks byte-eco-checks`` of 6d0d292 passed on the builds of
+this clone. The sign-off and release runs were not repeated on it. The release commit is the one that lands this record,
 and the README names it.
 
 Rebuild of release 1.0

@@ -24,7 +24,9 @@ faults passing on both levels. In the same clone and build folder, the
 byte ECO's targets of commit 0e0b6dd (`make byte-eco byte-eco-bench
 byte-eco-bench-frozen byte-eco-signoff byte-eco-checks`) gave **`SIGNOFF
 PASS lsu_byte_eco`** (29 checks) with its own checks passing. The commits
-between the two change no input of the first two levels. The record
+between the two change no input of the first two levels. Commit 6d0d292
+hardens the byte ECO stage; rerun from the same database it wrote the same
+DEF, and the own checks of both ECO levels passed again. The record
 [Release 1.1](runs/017_release_1_1.rst) gives these runs, and every figure
 below comes from them unless its row names another run.
 Open: nothing in `signoff/pending`. Not met as the release plan asked: the
@@ -57,8 +59,8 @@ the main branch lands, so releases are named by commit, not by tag.
 | Target | Limit | Measured |
 |---|---|---|
 | Core clock `clk` | 1,111 ps at SS, 33 ps setup and 8 ps hold uncertainty, 5% derate | func: +14.4 ps setup at SS, +15.1 ps hold at FF; shift: +5.29 ns setup, +15.1 ps hold |
-| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +15.1 ps (`lsu`), +15.1 ps (`lsu_eco`) |
-| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,596 ps setup at SS, +18.2 ps hold at FF; crossings bounded to 1,111 ps keep +386 ps |
+| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +15.1 ps (`lsu`), +15.1 ps (`lsu_eco`), +15.1 ps (`lsu_byte_eco`) |
+| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,596 ps setup at SS, +18.2 ps hold at FF; crossings bounded to 1,111 ps keep +386 ps (path tables of the c6f347f run in [Closure under the frozen outline](runs/014_closure.rst); this run's `lsu` DEF is the same) |
 | Throughput | 2.0 operations per cycle | 2.000 |
 | Load latency | 6 cycles at most | 6 |
 | Clock insertion | 350 ps at SS, every sink (target 300) | 294.7 ps (extracted) |
@@ -77,7 +79,7 @@ the main branch lands, so releases are named by commit, not by tag.
 | Line and branch coverage | 90% | 100% lines, 98.6% branches |
 | Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 |
 | ECO | under 1% of instances; pins, outline and macros kept | 0.091% (20 added, 14 rewired), 51 rerouted nets; frozen check passed; clock insertion 288.4 ps, skew 50.2 ps |
-| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | 0 added, 14 rewired (0.032%), 22 rerouted nets, every other wire held; frozen check (base layers, V7 to M9) passed; sign path +70.2 ps (pipe 0) and +71.7 ps (pipe 1) at SS; hold +15.1 ps at FF before and after; clock insertion 288.4 ps, skew 50.2 ps |
+| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | 0 added, 14 rewired (0.032%), 22 rerouted nets, every other wire held; frozen check (base layers, V7 to M9) passed; sign path +70.2 ps (pipe 0) and +71.7 ps (pipe 1) at SS (path tables of the run, which the sign-off report does not list); hold +15.1 ps at FF before and after; clock insertion 288.4 ps, skew 50.2 ps |
 
 ## Running
 
