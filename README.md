@@ -35,9 +35,9 @@ record). Estimates and limits of what was checked: SRAM paths, power and IR
 drop rest on the macros' typical-only views and stated power; the kit has no
 antenna rules and no LVS deck; DRC judges the sample that the sign-off
 command draws; two mutants survive that no interface-legal stimulus tells
-apart. CI (`.ci/run`) passed on clean clones of 0e0b6dd and 819de49 (9
-passed, 0 failed), with an empty HOME; the commit after 819de49 changes the
-README only.
+apart. CI (`.ci/run`) passed on clean clones of 0e0b6dd, 819de49 and
+6d7b91e (9 passed, 0 failed), with an empty HOME; the commit after 6d7b91e
+changes the README only.
 
 ## Releases
 
