@@ -44,24 +44,29 @@ module lsu_regs
   logic [15:0]       counter_write;
   logic [15:0][31:0] counter;
 
-  // Synchronize the request level
+  // Synchronize the request level. The core reset clears neither this synchronizer nor the
+  // acknowledge level: an acknowledge that has risen stays high until the request level is
+  // seen low, so that the same transfer is not accessed again after the reset and the read
+  // data stays unchanged while the register-port side may still capture it. Both settle
+  // within three clk edges of the request level being low, which the register-port reset
+  // ensures before the core leaves reset.
   lsu_sync2 #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (request_level),
     .q     (request_seen)
   );
 
-  // Access once per request, in the cycle before the acknowledge rises
+  // Access once per request, in the cycle before the acknowledge rises. The read data follows
+  // the access alone, so it is loaded at every edge at which the acknowledge can rise; the
+  // acknowledge rises only outside the reset, and a write in the reset is lost to the reset.
   assign access = request_seen & ~acknowledge_level;
   assign write = access & request_write;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge_level <= 1'b0;
-    end else if (access) begin
+    if (access && !reset) begin
       acknowledge_level <= 1'b1;
     end else if (!request_seen) begin
       acknowledge_level <= 1'b0;

@@ -52,6 +52,8 @@ module lsu_replay_ctrl
   logic [2:0]                   count;
   logic [2:0]                   free;
   logic                         pop;
+  logic                         contest;
+  logic                         favored;
   logic [1:0]                   enter;
   logic [1:0]                   drop;
   logic [2:0]                   kept;
@@ -121,10 +123,13 @@ module lsu_replay_ctrl
 
   end
 
-  // Judge free space before the pop, pipe 0 first
+  // Judge free space before the pop. When one entry is free and both pipes report, the
+  // favored pipe enters and the other pipe is favored in the next such cycle, so that
+  // neither pipe's reports can be dropped for ever while the consumer takes reports.
   assign free = 3'(DEPTH) - count;
-  assign enter[0] = report_push[0] & (free != 3'd0);
-  assign enter[1] = report_push[1] & (free > {2'd0, enter[0]});
+  assign contest = report_push[0] & report_push[1] & (free == 3'd1);
+  assign enter[0] = report_push[0] & (free != 3'd0) & ~(contest & favored);
+  assign enter[1] = report_push[1] & (free != 3'd0) & ~(contest & ~favored);
   assign drop = report_push & ~enter;
   assign dropped_count = {drop[0] & drop[1], drop[0] ^ drop[1]};
 
@@ -135,8 +140,12 @@ module lsu_replay_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 3'd0;
+      favored <= 1'b0;
     end else begin
       count <= count_next;
+      if (contest) begin
+        favored <= ~favored;
+      end
     end
   end
 

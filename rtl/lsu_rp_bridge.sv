@@ -56,9 +56,11 @@ module lsu_rp_bridge (
     end
   end
 
-  // Hold the request fields for the core side
+  // Hold the request fields for the core side. The load follows start alone, like the rise
+  // of the request level: a reset that asserts near the edge may clear the level or not, and
+  // the fields must be loaded whenever the level can rise.
   always_ff @(posedge rp_clk) begin
-    if (start && !rp_reset) begin
+    if (start) begin
       request_write <= rp_write;
       request_addr <= rp_addr;
       request_wdata <= rp_wdata;

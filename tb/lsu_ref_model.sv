@@ -50,6 +50,7 @@ package lsu_ref_model_pkg;
 
     flight_t flight [$];
     err_t    queue  [$];
+    bit      favored_pipe;
     fill_t   fill_in_w;
     string   problem;
     realtime last_reset_time;
@@ -430,12 +431,15 @@ package lsu_ref_model_pkg;
                        bit fill_ready, bit err_ready);
       int free_entries;
       bit popped;
+      bit [1:0] reporting;
+      bit contest;
       flight_t keep [$];
 
       if (reset) begin
         last_reset_time = t_edge;
         flight.delete();
         queue.delete();
+        favored_pipe = 0;
         fill_in_w.valid = 0;
         for (int p = 0; p < 2; p++)
           for (int s = 0; s < 64; s++)
@@ -459,8 +463,19 @@ package lsu_ref_model_pkg;
       // Fill in W
       if (fill_in_w.valid) execute_fill(fill_in_w, t_edge);
 
-      // Error queue: free space before the pop, pipe 0 first
+      // Error queue: free space before the pop. With one free entry and a report from each
+      // pipe, the favored pipe enters and the other pipe is favored next time.
       free_entries = 4 - queue.size();
+      reporting = '0;
+      foreach (flight[i]) begin
+        if (flight[i].c0 == n - 3) begin
+          int cause;
+          cause = flight[i].not_ready ? CAUSE_NOT_READY : flight[i].cause;
+          if (cause != 0 && cause != CAUSE_NOT_READY && cause != CAUSE_FILL_COLLISION)
+            reporting[flight[i].pipe] = 1;
+        end
+      end
+      contest = reporting == 2'b11 && free_entries == 1;
       popped = 0;
       if (queue.size() > 0 && err_ready) begin
         void'(queue.pop_front());
@@ -472,7 +487,7 @@ package lsu_ref_model_pkg;
             int cause;
             cause = flight[i].not_ready ? CAUSE_NOT_READY : flight[i].cause;
             if (cause != 0 && cause != CAUSE_NOT_READY && cause != CAUSE_FILL_COLLISION) begin
-              if (free_entries > 0) begin
+              if (free_entries > 0 && !(contest && p != int'(favored_pipe))) begin
                 err_t report;
                 report.valid = 1;
                 report.pipe = 1'(p);
@@ -491,6 +506,7 @@ package lsu_ref_model_pkg;
           end
         end
       end
+      if (contest) favored_pipe = ~favored_pipe;
       if (reg_now[KEY_OCCUPANCY].low0 != queue.size()) reg_set(KEY_OCCUPANCY, t_edge, queue.size());
 
       // Fill transfer
