@@ -25,7 +25,7 @@ FINISH_INPUTS = $(BUILD)/5_route.odb $(KIT) flow/finish.tcl flow/hold_eco.tcl fl
 GDS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/stream_gds.py
 
 
-.PHONY: all synth floorplan place cts route finish gds handoff check-handoff check-clock ci check-constraints check-floorplan check-reset check-scan check-vt faults early signoff bench model clean
+.PHONY: all synth floorplan place cts route finish gds handoff check-handoff check-clock ci check-constraints check-floorplan check-reset check-scan check-vt check-formal faults faults-formal early signoff bench model clean
 
 all: place
 
@@ -133,6 +133,21 @@ check-vt: place
 	CHECK_DB=$$database $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/check_vt.log 2>&1; \
 	status=$$?; grep "^check_vt:" $(LOGS)/check_vt.log; exit $$status
 
+# Register-port reset race and read data hold, proved on the RTL with SymbiYosys
+FORMAL_BUILD := build/formal
+FORMAL_CHECKS := reset_race read_hold
+check-formal:
+	@mkdir -p $(LOGS)
+	@echo "check-formal: running, logs $(LOGS)/check_formal_*.log"
+	@failed=0; \
+	for check in $(FORMAL_CHECKS); do \
+	  if ! FORMAL_BUILD=$(FORMAL_BUILD) bash formal/run.sh $$check > $(LOGS)/check_formal_$$check.log 2>&1; then \
+	    failed=1; \
+	  fi; \
+	  tail -n 1 $(LOGS)/check_formal_$$check.log | sed 's/^formal:/check-formal:/'; \
+	done; \
+	exit $$failed
+
 # Planted faults of the project's own checks, each of which must make its check fail
 faults: synth place
 	@failed=0; \
@@ -147,7 +162,25 @@ faults: synth place
 	if CHECK_DB=$(BUILD)/3_place.odb SLVT_LIMIT_PCT=-1 $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/fault_vt.log 2>&1; then failed=1; fi; \
 	echo "faults: protocol models with planted rule faults"; \
 	$(MAKE) --no-print-directory -C model faults > $(LOGS)/fault_model.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory faults-formal || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "faults: every planted fault was caught"; else echo "faults: a planted fault was missed or a run could not start"; fi; \
+	exit $$failed
+
+# Planted faults of the formal checks, each in a patched copy of the RTL
+# $(1) check, $(2) patch under tests/cases, $(3) assertion that must fail
+define formal_fault
+	echo "faults: $(1) with $(2)"; \
+	FORMAL_BUILD=$(FORMAL_BUILD) bash formal/run.sh $(1) tests/cases/$(2).patch $(3) > $(LOGS)/fault_formal_$(2).log 2>&1 || failed=1; \
+	tail -n 1 $(LOGS)/fault_formal_$(2).log;
+endef
+
+faults-formal:
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	$(call formal_fault,reset_race,rp_fields_load_outside_reset,request_fields_loaded) \
+	$(call formal_fault,reset_race,rp_read_held_load_outside_reset,read_held_loaded) \
+	$(call formal_fault,reset_race,regs_read_data_load_outside_reset,read_data_loaded) \
+	$(call formal_fault,read_hold,regs_handshake_cleared_by_reset,read_data_held) \
 	exit $$failed
 
 # Constraints and taps by the sign-off command
@@ -161,7 +194,7 @@ ci:
 	@failed=0; \
 	if $(MAKE) --no-print-directory place; then \
 	  echo "ci: place passed"; \
-	  for target in check-constraints check-floorplan check-reset check-scan check-vt early byte-eco-bench; do \
+	  for target in check-constraints check-floorplan check-reset check-scan check-vt check-formal early byte-eco-bench; do \
 	    if $(MAKE) --no-print-directory $$target; then echo "ci: $$target passed"; \
 	    else echo "ci: $$target failed"; failed=$$((failed + 1)); fi; \
 	  done; \
@@ -175,7 +208,7 @@ ci:
 # The sign-off runs record their figures in runs/signoff.csv, which is committed after a whole run.
 signoff: gds
 	@failed=0; \
-	for target in check-clock check-scan check-vt check-reset check-floorplan faults; do \
+	for target in check-clock check-scan check-vt check-reset check-floorplan check-formal faults; do \
 	  if CHECK_DB=$(BUILD)/6_final.odb $(MAKE) --no-print-directory $$target; then echo "signoff: $$target passed"; \
 	  else echo "signoff: $$target failed"; failed=$$((failed + 1)); fi; \
 	done; \
