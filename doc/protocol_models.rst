@@ -140,8 +140,10 @@ Fill against lookup are modelled, with no stall or bypass.
 
 One operation is in the pipe at a time, because lookups in one pipe do not
 interact. The error queue is checked from a second start state, in which
-both pipes' C3 reports and ``err_ready`` are free inputs, with four entries,
-two pushes per cycle (pipe 0 first) and free space taken before the pop.
+both pipes' C3 reports and ``err_ready`` are free inputs. The queue has four
+entries and follows *Erromango-LSU interface*, section Queue full, including
+the favored pipe. A cycle in which exactly one entry is free and both pipes
+report is called a contest below.
 
 The model checks the following:
 
@@ -161,6 +163,9 @@ The model checks the following:
   valid bit of a valid entry gives the outcome of an invalid entry.
 - Every reported replay is either queued or counted as dropped, reports leave
   in the order they entered, and the queue never holds more than four.
+- Pipe 0 enters in the first contest after the reset. In every later
+  contest the pipe that was dropped in the previous one enters, so neither
+  pipe can be dropped in two contests in a row.
 
 
 Broken variants
@@ -214,8 +219,16 @@ Broken variants
      - lookup uses a TLB read that did not happen
    * - pipeline
      - 5
-     - Pipe 1's report enters when one entry is free.
+     - Both reports enter when one entry is free.
      - queue overflows
+   * - pipeline
+     - 6
+     - Pipe 0 always takes the one free entry.
+     - pipe dropped in the last contest is dropped again
+   * - pipeline
+     - 7
+     - The reset favors pipe 1.
+     - first contest after the reset does not favor pipe 0
 
 
 Results
@@ -224,7 +237,7 @@ Results
 Both models pass in their normal configuration, and every broken variant
 fails with its own error. The figures below are from the last runs of
 ``make model`` and ``make -C model faults`` on this project's machine with 4
-threads. Generating and compiling each verifier takes about 15 s more, and
+threads. Generating and compiling each verifier takes about 5 s more, and
 check times varied by up to 10 s between runs. A variant stops at its first
 error, so its state count and its first error depend on the thread
 schedule. For that reason FAULT 2 of the message model may end on either of
@@ -241,32 +254,33 @@ its two errors.
    * - lsu_messages
      - 1,928,126
      - 7,210,094
-     - 59 s
+     - 38 s
    * - lsu_pipeline
-     - 1,809,312
-     - 48,737,780
-     - 88 s
+     - 1,813,280
+     - 48,769,524
+     - 59 s
    * - lsu_messages, FAULT 3
      - 1,760,754
      - 6,530,584
-     - 75 s
+     - 60 s
    * - lsu_pipeline, FAULT 2
-     - 1,291,294
-     - 12,311,698
-     - 22 s
+     - 1,023,806
+     - 9,281,916
+     - 12 s
    * - other variants
-     - 956 to 400,782
-     - up to 1,379,469
+     - 1,043 to 358,091
+     - up to 1,242,954
      - 3 s or less
 
-``make model`` took 2 min 40 s and ``make -C model faults`` 2 min 45 s in
+``make model`` took 1 min 46 s and ``make -C model faults`` 2 min 12 s in
 all. In the message model, most of the time is the liveness check, which
 Rumur runs on one thread after the search.
 
 Every cover of both models was reached, among them a report dropped on a
 full queue, a crossing completed in two parts, a line moved between its two
-sets, a pipe 1 report dropped in a cycle whose pop frees an entry, and a hit
-whose access falls in W of a directory command.
+sets, a pipe 1 report dropped in a contest whose pop frees an entry, a pipe
+0 report dropped in a contest, and a hit whose access falls in W of a
+directory command.
 
 
 What the models found
@@ -341,11 +355,15 @@ The core must not reuse or copy the line of an invalidated entry before the
 dca accesses that can still name it have been served, which is up to cycle W
 of the invalidation.
 
-**A full queue drops pipe 1 even when the pop frees an entry.** With three
-entries, a pop and a report from each pipe in one cycle, pipe 0's report
-enters, pipe 1's is dropped and counted, and the queue holds three entries
-after the cycle. This follows section Queue full and is a case for the
-testbench.
+**The pop does not make room for a second report.** With three entries, a
+pop and a report from each pipe in one cycle, the favored pipe's report
+enters, the other is dropped and counted, and the queue holds three entries
+after the cycle. In the next contest the dropped pipe enters. If pipe 0
+always took the free entry (FAULT 6), pipe 1 would be dropped in every
+contest, and a queue kept at three entries would never take a pipe 1 report.
+This follows *Erromango-LSU interface*, section Queue full. Tests: a contest
+right after the reset (pipe 0 enters), then a second one with a pop (pipe 1
+enters).
 
 
 Decisions made while writing the models

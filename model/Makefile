@@ -28,6 +28,8 @@ faults:
 	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault3 $(BUILD) 3 'single error in a used TLB word is not reported'
 	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault4 $(BUILD) 4 'lookup uses a TLB read that did not happen'
 	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault5 $(BUILD) 5 'queue overflows'
+	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault6 $(BUILD) 6 'pipe dropped in the last contest is dropped again'
+	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault7 $(BUILD) 7 'first contest after the reset does not favor pipe 0'
 
 clean:
 	rm -rf $(BUILD)

@@ -14,8 +14,11 @@ const
   --      hides a valid entry, or makes an invalid one raise TLB_ECC_SINGLE
   --   4  no replay for C1 = W of a TLB command: the lookup uses a read that
   --      the SRAM never made
-  --   5  pipe 1 enters the error queue when one entry is free: the queue
-  --      overflows
+  --   5  both reports enter the error queue when one entry is free: the
+  --      queue overflows
+  --   6  pipe 0 always takes the one free entry: pipe 1 is dropped in two
+  --      contests in a row
+  --   7  the reset favors pipe 1
   FAULT: 0;
 
 type
@@ -126,10 +129,15 @@ var
     count: 0..QUEUE;
     slot: array [0..QUEUE-1] of qentry_r;
   end;
+  favored: 0..1;
   pushed: 0..7;
   popped: 0..7;
   dropped: 0..7;
   replays: 0..7;
+
+  -- pipe dropped in the last contest for one free entry, undefined until the
+  -- first contest after the reset
+  loser: 0..1;
 
 -- Frame fields
 
@@ -489,6 +497,8 @@ begin
   end;
   queue.count := 0;
   undefine queue.slot;
+  favored := (FAULT = 7) ? 1 : 0;
+  undefine loser;
   pushed := 0;
   popped := 0;
   dropped := 0;
@@ -683,12 +693,38 @@ var
   free: 0..QUEUE;
   n: 0..QUEUE;
   drops: 0..2;
+  contest: boolean;
+  enter: array [0..1] of boolean;
 begin
   free := QUEUE - queue.count;
   n := queue.count;
-  drops := 0;
 
-  -- pop the head; free space was taken before the pop
+  -- judge free space before the pop
+  contest := report0 & report1 & free = 1 & FAULT != 5;
+  enter[0] := report0 & free >= 1 & !(contest & favored = 1);
+  enter[1] := report1 & free >= 1 & !(contest & favored = 0);
+  drops := ((report0 & !enter[0]) ? 1 : 0) + ((report1 & !enter[1]) ? 1 : 0);
+
+  -- check the contest, then favor the other pipe
+  if contest then
+    if isundefined(loser) then
+      assert enter[0] "first contest after the reset does not favor pipe 0";
+    else
+      assert enter[loser] "pipe dropped in the last contest is dropped again";
+    end;
+    loser := enter[0] ? 1 : 0;
+    if FAULT != 6 then
+      favored := 1 - favored;
+    end;
+    if !enter[0] then
+      cover "pipe 0 dropped for pipe 1 in a contest" true;
+    end;
+    if !enter[1] & err_ready then
+      cover "pipe 1 dropped while the pop frees an entry" true;
+    end;
+  end;
+
+  -- pop the head
   if err_ready & n > 0 then
     assert queue.slot[0].tag = popped "report leaves out of order";
     popped := (popped + 1) % 8;
@@ -701,30 +737,14 @@ begin
     undefine queue.slot[n];
   end;
 
-  -- pipe 0 first, then pipe 1
-  if report0 then
-    if free >= 1 then
+  -- append pipe 0's report ahead of pipe 1's
+  for p: 0..1 do
+    if enter[p] then
       assert n < QUEUE "queue overflows";
-      queue.slot[n].pipe := 0;
+      queue.slot[n].pipe := p;
       queue.slot[n].tag := pushed;
       pushed := (pushed + 1) % 8;
       n := n + 1;
-    else
-      drops := drops + 1;
-    end;
-  end;
-  if report1 then
-    if free >= (report0 ? 2 : 1) | (FAULT = 5 & free >= 1) then
-      assert n < QUEUE "queue overflows";
-      queue.slot[n].pipe := 1;
-      queue.slot[n].tag := pushed;
-      pushed := (pushed + 1) % 8;
-      n := n + 1;
-    else
-      drops := drops + 1;
-      if err_ready & queue.count = QUEUE - 1 then
-        cover "pipe 1 dropped while the pop frees an entry" true;
-      end;
     end;
   end;
 
