@@ -361,9 +361,9 @@ enters, the other is dropped and counted, and the queue holds three entries
 after the cycle. In the next contest the dropped pipe enters. If pipe 0
 always took the free entry (FAULT 6), pipe 1 would be dropped in every
 contest, and a queue kept at three entries would never take a pipe 1 report.
-This follows *Erromango-LSU interface*, section Queue full. Tests: a contest
-right after the reset (pipe 0 enters), then a second one with a pop (pipe 1
-enters).
+This follows *Erromango-LSU interface*, section Queue full. The testbench
+run ``report_starve`` keeps the queue at three entries with a report from
+pipe 0 in every cycle, and every operation of both pipes completes.
 
 
 Decisions made while writing the models

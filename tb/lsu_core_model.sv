@@ -18,6 +18,7 @@ package lsu_core_model_pkg;
     bit        resend;
     bit        explicit;
     issue_t    operands;
+    int        id;
     int        parent;
     int        part_one;
     int        part_two;
@@ -67,6 +68,7 @@ package lsu_core_model_pkg;
     int store_percent;
     bit hold_issue;
     bit inject_busy;
+    bit refill_by_test;
 
     // Requests and the issue unit
     request_t requests [int];
@@ -132,6 +134,7 @@ package lsu_core_model_pkg;
       store_percent = 30;
       hold_issue = 0;
       inject_busy = 0;
+      refill_by_test = 0;
       next_serial = 1;
       outstanding = 0;
       fill_transfers = 0;
@@ -378,6 +381,7 @@ package lsu_core_model_pkg;
       r.resend = resend;
       r.explicit = 0;
       r.operands = idle_operands();
+      r.id = -1;
       r.parent = 0;
       r.part_one = 0;
       r.part_two = 0;
@@ -777,6 +781,13 @@ package lsu_core_model_pkg;
       request_t r;
       longint later;
       r = requests[serial];
+
+      // Resend in the next cycle and leave the refills to the test's own miss logic
+      if (refill_by_test) begin
+        enqueue(serial, n + 1);
+        return;
+      end
+
       if (res.cause != CAUSE_NOT_READY) requests[serial].tries++;
       if (requests[serial].tries > 60) begin
         bench_fail($sformatf("operation %0d at %016h did not complete after %0d attempts (last cause %0d)",
@@ -926,9 +937,14 @@ package lsu_core_model_pkg;
         serial = (background == BG_WORKLOAD) ? workload_request(p) : random_request(p);
       end
       if (serial == 0) return op;
-      id = next_id[p];
-      while (inflight_valid[p][id]) id = (id + 1) % 64;
-      next_id[p] = (id + 1) % 64;
+      if (requests[serial].id >= 0) begin
+        id = requests[serial].id;
+        if (inflight_valid[p][id]) bench_fail($sformatf("bench: pipe %0d id %0d already in flight", p, id));
+      end else begin
+        id = next_id[p];
+        while (inflight_valid[p][id]) id = (id + 1) % 64;
+        next_id[p] = (id + 1) % 64;
+      end
       if (requests[serial].explicit) op = requests[serial].operands;
       else op = make_operands(requests[serial].ea, requests[serial].mode, requests[serial].size,
                               requests[serial].sign, requests[serial].store, requests[serial].fault);

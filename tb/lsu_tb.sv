@@ -779,6 +779,7 @@ module lsu_tb;
       "rp_reset":   begin rp_period_ns = 5.047;  rp_phase_ns = 0.123; end
       "resets":     begin rp_period_ns = 4.953;  rp_phase_ns = 3.33;  end
       "registers":  begin rp_period_ns = 5.0113; rp_phase_ns = 2.71;  end
+      "report_starve": begin rp_period_ns = 4.977; rp_phase_ns = 1.61; end
       default: begin
         rp_period_ns = 4.99 + 0.004 * (seed % 8);
         rp_phase_ns = 0.5 + 0.37 * (seed % 10);
@@ -815,6 +816,7 @@ module lsu_tb;
       "rp_reset":   test_rp_reset();
       "resets":     test_resets();
       "registers":  test_registers();
+      "report_starve": test_report_starve();
       "random":     test_random();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2238,6 +2240,165 @@ module lsu_tb;
     core.err_ready_percent = 100;
     wait_all();
     read_all_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Reports of both pipes against a queue with one free entry
+
+  // Every operation must complete within STARVE_BOUND cycles of cycle 0. Served two at a time, each
+  // after a TLB write and a directory write, the nine complete in about 150 cycles, so the bound
+  // leaves a wide margin for another refill order. An operation whose reports are always dropped
+  // never completes.
+  localparam int STARVE_BOUND = 3000;
+
+  // Operations 0 to 6 are loads on pipe 0, 7 (B) and 8 (C) loads on pipe 1, each with its number as id
+  task automatic test_report_starve();
+    bit [63:0] ea [9];
+    int serial [9];
+    bit finished [9];
+    int holder [2];
+    int occupancy [longint];
+    bit [1:0] reporting [longint];
+    int set;
+    int mark;
+    int taken;
+    int deferred;
+    int contests;
+    int done_count;
+    int k;
+    int way;
+    longint start;
+    longint n;
+    bit [31:0] dropped;
+    string name [9];
+    string waiting;
+    err_t report;
+    request_t r;
+    power_on(10.4, 19.6);
+    set = 7'h2D;
+
+    step_begin("nine loads to nine pages of one tlb set");
+    for (k = 0; k < 9; k++) begin
+      bit [63:0] page;
+      page = (64'(12 + k) << 19) | (64'(set) << 12);
+      core.map_page(page, core.fresh_frame());
+
+      // A line of its own in each directory set
+      ea[k] = page + 64'(k) * 64'h100 + 64'(core.rng.below(16) * 16 + 8 * core.rng.below(2));
+      serial[k] = core.new_request((k >= 7) ? 1 : 0, ea[k], core.pick_mode(ea[k]), 3'd7,
+                                   core.rng.chance(50), 1'b0, 1'b1);
+      core.requests[serial[k]].id = k;
+      finished[k] = 0;
+      name[k] = $sformatf("load %0d", k);
+    end
+    name[7] = "B";
+    name[8] = "C";
+    core.refill_by_test = 1;
+    core.err_ready_percent = 100;
+    start = edge_count + 2;
+    core.enqueue(serial[7], start);
+    core.enqueue(serial[8], start + 1);
+    for (k = 0; k < 7; k++) core.enqueue(serial[k], start + 2 + k);
+    note($sformatf("cycle 0 is bench cycle %0d, tlb set %02h", start, set));
+
+    step_begin("miss logic holds both ways for B and C, err_ready low in cycles 6 to 45");
+    holder = '{-1, -1};
+    mark = core.err_log.size();
+    taken = mark;
+    deferred = 0;
+    contests = 0;
+    done_count = 0;
+    while (done_count < 9 && !bench_failed) begin
+      @(cycle_done);
+      n = edge_count - start;
+
+      // Set err_ready of the next cycle
+      core.err_ready_percent = (n + 1 >= 6 && n + 1 <= 45) ? 0 : 100;
+
+      // Count the cycles with one free entry and a report from each pipe
+      occupancy[n] = model.queue.size();
+      reporting[n - 3] = 2'b00;
+      for (k = 0; k < 9; k++) begin
+        r = core.requests[serial[k]];
+        if (r.c0 + 6 == edge_count && r.last.cause != CAUSE_NONE && r.last.cause != CAUSE_NOT_READY &&
+            r.last.cause != CAUSE_FILL_COLLISION)
+          reporting[n - 3][r.pipe] = 1'b1;
+      end
+      if (reporting[n - 3] == 2'b11 && occupancy.exists(n - 3) && occupancy[n - 3] == 3) contests++;
+
+      // Note completions and release the ways they held
+      for (k = 0; k < 9; k++) begin
+        if (!finished[k] && core.requests[serial[k]].done) begin
+          finished[k] = 1;
+          done_count++;
+          note($sformatf("cycle %0d: %s (pipe %0d id %0d) completes after %0d attempts", n, name[k],
+                         core.requests[serial[k]].pipe, k, core.requests[serial[k]].attempts));
+        end
+      end
+      for (way = 0; way < 2; way++) begin
+        if (holder[way] >= 0 && finished[holder[way]]) begin
+          note($sformatf("cycle %0d: tlb way %0d released by id %0d", n, way, holder[way]));
+          holder[way] = -1;
+        end
+      end
+
+      // Act on the reports taken in the cycle before
+      while (taken < core.err_log.size()) begin
+        report = core.err_log[taken];
+        taken++;
+        k = int'(report.id);
+        if (k > 8 || int'(report.pipe) != ((k >= 7) ? 1 : 0) || report.address != ea[k]) begin
+          bench_fail($sformatf("report of pipe %0d id %0d at %016h from no operation of the test", report.pipe,
+                               report.id, report.address));
+          break;
+        end
+        if (finished[k]) continue;
+        case (int'(report.cause))
+          // No errors are injected, so a TLB_MISS for a page already written came from a lookup ahead
+          // of the write and needs no command
+          CAUSE_TLB_MISS: begin
+            if (core.tlb_way_of(ea[k]) < 0) begin
+              way = (holder[0] < 0) ? 0 : (holder[1] < 0) ? 1 : -1;
+              if (way < 0) begin
+                deferred++;
+              end else begin
+                core.shadow_tlb_write(set, way, ea[k][63:19], core.frame_of(ea[k]), 0);
+                holder[way] = k;
+                note($sformatf("cycle %0d: TLB_WRITE of way %0d for id %0d", n, way, k));
+              end
+            end
+          end
+          CAUSE_DIR_MISS: begin
+            if (core.dir_way_of(ea[k]) < 0) begin
+              core.dir_install(ea[k]);
+              note($sformatf("cycle %0d: DIR_WRITE for id %0d", n, k));
+            end
+          end
+          default: bench_fail($sformatf("report of id %0d with cause %s", k, cause_name(int'(report.cause))));
+        endcase
+      end
+
+      if (n % 500 == 0 && n > 0)
+        note($sformatf("cycle %0d: %0d of 9 complete, %0d reports taken, %0d deferred", n, done_count,
+                       taken - mark, deferred));
+      if (n >= STARVE_BOUND && done_count < 9) begin
+        waiting = "";
+        for (k = 0; k < 9; k++) if (!finished[k]) waiting = {waiting, " ", name[k]};
+        bench_fail($sformatf("operations not complete %0d cycles after cycle 0:%s", STARVE_BOUND, waiting));
+      end
+    end
+    if (bench_failed) return;
+    note($sformatf("cycle %0d: all nine complete, %0d reports taken, %0d deferred", n, taken - mark, deferred));
+    note($sformatf("%0d cycles with one free entry and a report from each pipe", contests));
+    expect_cause(serial[7], CAUSE_TLB_MISS, "B, first attempt");
+    expect_cause(serial[8], CAUSE_TLB_MISS, "C, first attempt");
+    if (contests == 0) bench_fail("no cycle with one free entry and a report from each pipe");
+
+    step_begin("dropped reports");
+    core.refill_by_test = 0;
+    wait_all();
+    read_register(REG_DROPPED_REPORTS, dropped);
+    note($sformatf("DROPPED_REPORTS reads %0d", dropped));
   endtask
 
 endmodule

@@ -18,6 +18,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3 +rp_period_ns=4.952 +rp_phase_ns=3.07"
+  "+test=report_starve"
 )
 
 # Build
