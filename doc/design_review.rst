@@ -43,7 +43,8 @@ integration notes*.
      - ``resP_cause`` is added. The issue unit resends every replayed
        operation and splits a crossing one. Reports carry the operation tag
        and serve as a log and a request channel, so a dropped report costs
-       one more replay.
+       one more replay. When one queue entry is free and both pipes report,
+       the pipes take turns at it, so neither pipe is shut out.
      - Sizes and crossings run with ``err_ready`` held low, in which every
        operation completes after its resends. The Murphi message and
        pipeline models check that no operation is replayed for ever.

@@ -37,7 +37,8 @@ Clocks and resets
    * - ``rp_rst_n``
      - south
      - Register-port reset, active low, at least 4 ``rp_clk`` cycles long
-       with both clocks running.
+       with both clocks running. After power-up, it must have met this
+       length before ``rst_n`` rises.
 
 Both resets may be asserted at any time, alone or together, and each is
 synchronized inside the block. The port delays of the block count from the
@@ -118,11 +119,15 @@ copies together. Its duties are as follows.
   TLB_MISS report gives TLB_MULTI.
 - On a TLB_MISS for a page that you hold as mapped, rewrite that way in
   place. A double error that includes the valid bit makes a valid entry read
-  as invalid, and it is not reported as an ECC error.
+  as invalid, and it is not reported as an ECC error. A TLB_MISS for a page
+  whose TLB_WRITE has not yet executed needs no further command.
 - Hold an entry that you have filled for a missing operation until that
   operation completes or is split (*Erromango-LSU interface*, section Forward
   progress). Defer a miss that would take the entry. Without this, two
   operations that need one entry can take it from each other without end.
+  A report can still be queued after its operation has completed and its id
+  has been reused, so match a report by ``err_pipe``, ``err_id`` and
+  ``err_address``.
 - Obey the aliasing rule of *Erromango-LSU interface*, section Aliasing
   rule. Before a line is written into another set or way, the old entry must
   be invalidated with DIR_INVALIDATE, transferred ahead of the DIR_WRITE. The
@@ -160,9 +165,10 @@ logic. It is a valid/ready port with a four-entry queue behind it. You may
 hold ``err_ready`` low for as long as you need. When the queue is full, new
 reports are dropped and counted in DROPPED_REPORTS, but the operation is
 still replayed on the result bus. A dropped report therefore costs one more
-replay, and the replayed operation reports again. NOT_READY and
-FILL_COLLISION need no action and are never reported. The fields and the
-queue rules are in *Erromango-LSU interface*, section Error reports.
+replay, and the replayed operation reports again. When one entry is left and
+both pipes report, the pipes take turns at it. NOT_READY and FILL_COLLISION
+need no action and are never reported. The fields and the queue rules are in
+*Erromango-LSU interface*, section Error reports.
 
 
 Register port

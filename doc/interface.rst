@@ -25,7 +25,7 @@ Conventions
 
 The core clock ``clk`` has a period of 1111 ps (900 MHz). The register-port
 clock ``rp_clk`` has a period of 5000 ps (200 MHz) and is asynchronous to
-``clk``.
+``clk``. ``rp_clk`` may stop while no register transfer is under way.
 
 A signal "in cycle n" is driven after the rising edge that begins cycle n, and
 its receiver samples it at the rising edge that ends cycle n. The issue, fill,
@@ -633,12 +633,13 @@ SEC-DED codes
 
 Both codes are Hsiao codes built the same way. For the (64,57) code, the
 column of data bit i (i = 0 to 56) is the i-th 7-bit value of odd weight 3 or
-more, in increasing numerical order. These are all 35 values of weight 3
-(0x07, 0x0B, 0x0D up to 0x70), then all 21 values of weight 5 (0x1F up to
-0x7C), and then 0x7F. Check bit j is the XOR of the data bits whose column has
-bit j set, and the column of check bit j is ``1 << j``. The (32,26) code is
-the same with 6-bit values, which are the 20 values of weight 3 (0x07 up to
-0x38) followed by the 6 values of weight 5 (0x1F up to 0x3E).
+more, ordered by weight, and in increasing numerical order within each weight.
+These are all 35 values of weight 3 (0x07, 0x0B, 0x0D up to 0x70), then all 21
+values of weight 5 (0x1F up to 0x7C), and then 0x7F. Check bit j is the XOR of
+the data bits whose column has bit j set, and the column of check bit j is
+``1 << j``. The (32,26) code is the same with 6-bit values, which are the 20
+values of weight 3 (0x07 up to 0x38) followed by the 6 values of weight 5
+(0x1F up to 0x3E).
 
 The syndrome is the stored check bits XOR the check bits recomputed from the
 stored payload. Each odd-weight syndrome is the column of one bit.
@@ -729,9 +730,9 @@ not used and no TLB_ECC_DOUBLE is raised, so a lookup of its page gets
 TLB_MISS with no ECC report, while a page in the other way still hits. In an
 invalid entry the same error makes the entry read as valid, and the lookup
 raises TLB_ECC_DOUBLE. An error is ignored only in a way that reads as
-invalid. When the core gets a TLB_MISS for a page that it holds as mapped, it
-must rewrite that way in place. It must not install a second copy (see `TLB
-copies`_).
+invalid. When the core gets a TLB_MISS for a page that it holds as mapped
+and whose TLB_WRITE has executed, it must rewrite that way in place. It must
+not install a second copy (see `TLB copies`_).
 
 State parity follows a different rule from the ECC. An SRAM word can have a
 hard fault, which the core avoids by leaving the word invalid, so errors in
@@ -1036,8 +1037,8 @@ that collides with two commands (for example, with a TLB command in its C1
 and a directory command to its set in its C2) is replayed with
 FILL_COLLISION once. For a reserved command, and for a directory command
 whose way is out of range, the lookups that would collide with a directory
-command to the same set may or may not be replayed with FILL_COLLISION. The
-choice is free.
+command to set ``fill_index[5:0]`` may or may not be replayed with
+FILL_COLLISION. The choice is free.
 
 A lookup of set s with C1 = W - 1 of a directory command would see the old
 contents in full even without its replay. It is replayed for the data cache
@@ -1069,7 +1070,8 @@ After the sweep, the TLB and the directory hold no valid entry.
 
 The internal core reset ends at the 2nd or 3rd rising ``clk`` edge after
 ``rst_n`` rises. It is the 3rd when ``rst_n`` rises too close to the 1st edge
-to be sampled there. ``fill_ready`` rises in the cycle after the last sweep
+to be sampled there. In test mode the cycle in which ``rst_n`` rises is
+sweep cycle 0. ``fill_ready`` rises in the cycle after the last sweep
 write. The first fill can therefore transfer at the 131st or 132nd rising
 edge after ``rst_n`` rises. A testbench waits for ``fill_ready`` rather than
 counting edges.
@@ -1083,18 +1085,18 @@ looked up normally.
 Error reports
 =============
 
-For each replayed operation whose cause is reported (see `Replay causes`_),
-a report is pushed into a queue at the edge that ends C3. The queue has 4
-entries. Each cycle it takes up to two pushes, pipe 0 first, and one pop.
-``err_valid`` is high while the queue is not empty and the core is out of
-reset. The fields are driven from the head entry. A report transfers at a
-rising edge at which ``err_valid`` and ``err_ready`` are both high, and the
+For each replayed operation whose cause is reported (see `Replay causes`_), a
+report is pushed into a queue at the edge that ends C3. The queue has 4
+entries. Each cycle it takes up to two pushes and one pop, as `Queue full`_
+describes. ``err_valid`` is high while the queue is not empty and the core is
+out of reset. The fields are driven from the head entry. A report transfers at
+a rising edge at which ``err_valid`` and ``err_ready`` are both high, and the
 next report is at the head in the following cycle. If the queue was empty, a
 report is on the port from C4 of its operation. An operation's report can
 therefore arrive before its result on the result bus, after it, or never.
 Reports are not merged. Each replay pushes its own report, so an operation
-that misses and is sent again before the core's fill executes is reported
-once for each replay.
+that misses and is sent again before the core's fill executes is reported once
+for each replay.
 
 .. list-table::
    :header-rows: 1
@@ -1137,12 +1139,19 @@ once for each replay.
 Queue full
 ----------
 
-Free space is judged before the pop of the same cycle. Pipe 0's report
-enters if at least one entry is free. Pipe 1's report enters if a free entry
-remains after pipe 0's report has taken one. A report that does not enter is
-dropped and counted in DROPPED_REPORTS. The operation is still replayed on
-the result bus. An entry that the pop frees in the same cycle does not count
-as free.
+Free space is judged before the pop of the same cycle, so an entry that the
+pop frees in that cycle does not count as free. With two or more free
+entries, both reports enter, pipe 0's ahead of pipe 1's. With none free,
+every report is dropped. A report that does not enter is counted in
+DROPPED_REPORTS, and its operation is still replayed on the result bus.
+
+With exactly one free entry and a report from each pipe, the favored pipe's
+report enters and the other is dropped. The other pipe is then favored, so
+the pipe dropped in the last such cycle enters in the next one. The core
+reset makes pipe 0 the favored pipe. While the consumer takes reports, no
+pipe's reports are dropped in two successive such cycles, so neither pipe is
+shut out of the queue, and an operation whose report was dropped reports
+again on its next replay.
 
 .. list-table::
    :header-rows: 1
@@ -1152,21 +1161,22 @@ as free.
      - Both pipes report
      - One pipe reports
    * - 2 or more
-     - Both enter, pipe 0 first.
+     - Both enter, pipe 0's ahead of pipe 1's.
      - It enters.
    * - 1
-     - Pipe 0 enters. Pipe 1 is dropped (count + 1), even when the head
-       leaves in that cycle.
+     - The favored pipe enters. The other is dropped (count + 1), even
+       when the head leaves in that cycle, and is favored next.
      - It enters.
    * - 0
      - Both are dropped (count + 2), even when the head leaves in that
        cycle.
      - It is dropped (count + 1), even when the head leaves in that cycle.
 
-For example, with 3 entries in use, the head leaving and a report from each
-pipe in one cycle, pipe 0's report enters and pipe 1's report is dropped.
-DROPPED_REPORTS counts 1, and the queue again holds 3 entries after the
-cycle.
+For example, take 3 entries in use, pipe 0 favored, and the head leaving in
+each of two successive cycles in which each pipe reports. In the first
+cycle pipe 0's report enters and pipe 1's is dropped. In the second, pipe
+1's report enters and pipe 0's is dropped. The queue holds 3 entries after
+each cycle, and DROPPED_REPORTS counts 2, one for each pipe.
 
 
 Register port
@@ -1242,7 +1252,7 @@ register-port reset does not change them.
      - DROPPED_REPORTS
      - RW
      - 0x00000000
-     - Number of dropped error reports.
+     - Number of dropped error reports. 32 bits, wraps around.
    * - 0x10 + 8p + k
      - counter k of pipe p
      - RW
@@ -1365,8 +1375,10 @@ transfer into it.
      - ``rst_n`` (core)
      - ``rp_rst_n`` (register port)
    * - Minimum low time
-     - 4 ``clk`` cycles. ``rp_clk`` may run or stop.
-     - 4 ``rp_clk`` cycles, with ``clk`` running.
+     - 4 ``clk`` cycles.
+     - 4 ``rp_clk`` cycles, with ``clk`` running. After power-up, this
+       length must be met, with ``rp_clk`` running, before ``rst_n``
+       rises.
    * - Clears
      - Pipes, error queue, registers and counters, injection, fill port,
        directory state. The sweep then runs.
@@ -1404,14 +1416,17 @@ operation presented then is captured at that edge. That operation is
 replayed with NOT_READY, because the sweep is still running.
 
 A register-port transfer that is not yet acknowledged when the core reset
-asserts, or that starts during it, is acknowledged after the core reset ends,
-unless the core side had already made its access before the reset asserted.
-That access's acknowledgement is already on its way to the ``rp_clk`` side
-and can raise ``rp_ack`` while the core reset is still asserted. The core side
-makes its access no earlier than 2 ``clk`` cycles after ``rp_req`` rises, so a
-transfer whose ``rp_req`` rose less than 2 ``clk`` cycles before ``rst_n``
-fell is never acknowledged during the reset. A write
-in such a transfer leaves the register at its reset value or at its written
+asserts, or that starts during it, is acknowledged within 10 ``rp_clk``
+cycles after ``rst_n`` rises, with both clocks running, unless the core side
+had already made its access before the reset asserted. The core reset does
+not clear the core side of the handshake, so the acknowledge of that access
+is kept through the reset until the ``rp_clk`` side has taken it. The access
+is not made again, its read data does not change, and ``rp_ack`` can rise
+while the core reset is still asserted. The core side makes its access no
+earlier than 2 ``clk`` cycles after ``rp_req`` rises, so a transfer whose
+``rp_req`` rose less than 2 ``clk`` cycles before ``rst_n`` fell is never
+acknowledged during the reset. A write in a transfer that is under way when
+the reset asserts leaves the register at its reset value or at its written
 value, and either may happen. A read returns a value that the register held
 at some time during the transfer.
 

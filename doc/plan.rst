@@ -189,12 +189,21 @@ every gate whose registers take a synchronous reset is open while that reset
 is asserted.
 
 The register port crosses between the clocks through a request level and an
-acknowledge level, each on a ``lsu_sync2``. The request fields and the read
-data are held stable by the handshake from before the level rises until
-after it is seen low. These held buses, and the asynchronous reset inputs,
-keep a bound of one ``clk`` period (``set_max_delay -ignore_clock_latency``)
-with the hold check removed, each with its written reason in the
-constraints. No path between the clocks is cut without a bound.
+acknowledge level, each on a ``lsu_sync2``. The request fields load at the
+``rp_clk`` edge at which the request level rises and are held until the next
+request. The read data loads with each access and is held from the access
+that raises the acknowledge level until the request level is seen low. The
+core side's request synchronizer and acknowledge level take no reset, so a
+raised acknowledge and its read data are kept through a core reset. They
+follow the request level, which the register-port reset clears, so after
+power-up that reset must have acted with ``rp_clk`` running before the core
+leaves reset.
+
+The held buses keep a bound of one ``clk`` period and each asynchronous
+reset input a bound of one period of its own clock
+(``set_max_delay -ignore_clock_latency``), with the hold check removed and a
+written reason in the constraints. No path between the clocks is cut without
+a bound.
 
 Full scan uses 16 chains. The ``clk`` flip-flops form 15 chains whose lengths
 are balanced within 10%, and the ``rp_clk`` flip-flops form a separate
