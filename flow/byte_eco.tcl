@@ -77,20 +77,6 @@ proc pin_net {inst pin} {
   return $net
 }
 
-# Find the pin of a cell that a net drives, among the given pins
-proc pin_on_net {inst pins net} {
-  set found {}
-  foreach pin $pins {
-    if {[[$inst findITerm $pin] getNet] eq $net} {
-      lappend found $pin
-    }
-  }
-  if {[llength $found] != 1} {
-    fail "[$inst getName] has [llength $found] of the pins $pins on [$net getName], 1 expected"
-  }
-  return [lindex $found 0]
-}
-
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -98,6 +84,46 @@ proc driver {net} {
     }
   }
   fail "[$net getName] has no driving cell"
+}
+
+# Trace a net back through buffers to the net that feeds them
+# The hold repair puts delay buffers between a flip-flop and its loads, so a pin can sit behind one.
+proc source_net {net} {
+  while {1} {
+    set inst [[driver $net] getInst]
+    if {![regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [pin_net $inst A]
+  }
+}
+
+# Find the pin of a cell that a net reaches, directly or through buffers, among the given pins
+proc pin_from_net {inst pins net} {
+  set found {}
+  foreach pin $pins {
+    if {[source_net [pin_net $inst $pin]] eq $net} {
+      lappend found $pin
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "[$inst getName] has [llength $found] of the pins $pins fed by [$net getName], 1 expected"
+  }
+  return [lindex $found 0]
+}
+
+# Collect a net and every net that buffers drive from it
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]} {
+        lappend nets [pin_net $inst Y]
+      }
+    }
+  }
+  return $nets
 }
 
 # Count the kept M2 wires over every spare
@@ -145,22 +171,30 @@ foreach pipe {0 1} {
   set not_size_0 [pin_net [find_inst "$access.c4_size\[0\]_reg"] QN]
   set not_size_1 [pin_net [find_inst "$access.c4_size\[1\]_reg"] QN]
   set not_signed [pin_net [find_inst "$access.c4_signed_reg"] QN]
-  set extend_gate [[driver [pin_net [find_inst $align.c5_extend_reg] D]] getInst]
+  set extend_gate [[driver [source_net [pin_net [find_inst $align.c5_extend_reg] D]]] getInst]
   if {![string match NOR3x* [[$extend_gate getMaster] getName]]} {
     fail "the extend flag of pipe $pipe comes from [[$extend_gate getMaster] getName], not NOR3"
   }
-  pin_on_net $extend_gate {A B C} $not_signed
-  set extend_pin [pin_on_net $extend_gate {A B C} $not_size_0]
+  pin_from_net $extend_gate {A B C} $not_signed
+  set extend_pin [pin_from_net $extend_gate {A B C} $not_size_0]
+
+  # Take ~c4_size[0] from the NOR3 pin itself, so that a hold buffer in front of it stays in the path
+  set not_size_0 [pin_net $extend_gate $extend_pin]
 
   set not_extend [pin_net [find_inst $align.c5_extend_reg] QN]
   set not_c5_size_0 [pin_net [find_inst "$align.c5_size\[0\]_reg"] QN]
   set not_c5_size_1 [pin_net [find_inst "$align.c5_size\[1\]_reg"] QN]
   set sign_gate ""
-  foreach iterm [$not_extend getITerms] {
-    set inst [$iterm getInst]
-    if {[string match AOI21x* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "B" &&
-        [[$inst findITerm A1] getNet] eq $not_c5_size_1} {
-      set sign_gate $inst
+  foreach net [buffered_nets $not_extend] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match AOI21x* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "B" &&
+          [source_net [pin_net $inst A1]] eq $not_c5_size_1} {
+        if {$sign_gate ne ""} {
+          fail "two AOI21 cells of pipe $pipe take ~c5_extend on B and ~c5_size\[1\] on A1"
+        }
+        set sign_gate $inst
+      }
     }
   }
   if {$sign_gate eq ""} {
@@ -168,12 +202,8 @@ foreach pipe {0 1} {
   }
   set low_sign [pin_net $sign_gate A2]
 
-  # Bit 7 of result byte 0 is the D input of result_data[7], through its buffer if it has one
-  set byte_0 [pin_net [find_inst "$align.result_data\[7\]_reg"] D]
-  set byte_0_driver [[driver $byte_0] getInst]
-  if {[string match BUFx* [[$byte_0_driver getMaster] getName]]} {
-    set byte_0 [pin_net $byte_0_driver A]
-  }
+  # Bit 7 of result byte 0 is the D input of result_data[7], through its buffers if it has any
+  set byte_0 [source_net [pin_net [find_inst "$align.result_data\[7\]_reg"] D]]
   if {[string map {\\ {}} [$byte_0 getName]] ne "$align.data_next\[7\]"} {
     fail "bit 7 of result byte 0 of pipe $pipe is [$byte_0 getName], not $align.data_next\[7\]"
   }
@@ -450,8 +480,9 @@ for {set round 1} {1} {incr round} {
     if {$type ne "Corner Spacing"} {
       fail "$type on $layer between $sources, which the stage does not repair"
     }
-    puts $handle [list $name $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    # Write plain words, since a Tcl list would brace a name with escaped brackets
+    puts $handle [join [list $name $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]] " "]
   }
   close $handle
   if {[catch {exec python3 $flow_dir/def_nets.py widen $build_dir/eco_routing.txt $build_dir/eco_markers.txt \
