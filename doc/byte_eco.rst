@@ -90,8 +90,12 @@ becomes ``~size[0] & size[1]``, which is NOR2(INV(``~size[0]``),
 low, ``~c5_extend``)), where low is the inverted b1. Its low input becomes
 ``c5_size[0] ? low : ~b0``, which is OAI21(``c5_size[0]``, b0,
 NAND2(``c5_size[0]``, low)) with ``c5_size[0]`` from INV(``~c5_size[0]``).
-The inverters take the QN nets of the size flip-flops, and b0 is the net
-``data_next[7]`` ahead of the buffer that drives ``result_data[7]``.
+The hold repair can put delay buffers between a flip-flop and these gates,
+so the stage traces each pin back through buffers. The first inverter takes
+the net on the NOR3 pin, behind its hold buffer where there is one, so that
+the buffer's delay stays in the path. The second takes the QN net of
+``c5_size[0]``, and b0 is the net ``data_next[7]`` ahead of the buffers that
+drive ``result_data[7]``.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +121,7 @@ The inverters take the QN nets of the size flip-flops, and b0 is the net
      - ``c5_size[0] ? low : ~b0``, to the AOI21 of ``sign``
 
 An AO21 with a NOR2 gives the same low input, and each pipe has one AO21.
-In pipe 1, though, the AO21's B pin and the pins of the first NAND2 lie under
+In pipe 1 of the earlier layout, though, the AO21's B pin and the pins of the first NAND2 lie under
 M2 wires of the TLB data words that the ECO keeps, and the router found no
 way in. Kept M2 wires over a spare can block it, so each kind's spares are
 taken in order of the fewest M2 wire segments and via landings over the cell.
@@ -243,9 +247,11 @@ to ``build/lsu_byte_eco``.
 Results
 =======
 
-The byte ECO's targets of commit 0e0b6dd, on the ``lsu_eco`` database of the
-``make signoff`` of 16e041b, gave ``SIGNOFF PASS lsu_byte_eco``. The figures
-below come from that run (the run record *Release 1.1*).
+The ``make signoff`` of commit b76e42f, on the layout of the current RTL,
+gave ``SIGNOFF PASS lsu_byte_eco``. The figures below come from that run
+(the run record *Rebuild with the corrected queue and register-port
+handshake*). On the earlier layout the same change is in the run record
+*Release 1.1*.
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +264,18 @@ below come from that run (the run record *Release 1.1*).
    * - Nets routed again
      - 22, every other net's routing unchanged
    * - Layers changed
-     - M1 to M7, V1 to V6
+     - M1 to M6, V1 to V5
    * - Sign path, setup at SS
-     - +70.2 ps (pipe 0), +71.7 ps (pipe 1), from +191.1 and +177.0 ps
+     - +138.0 ps (pipe 0), +132.2 ps (pipe 1), from +247.9 and +266.5 ps
    * - Extend flag, setup at SS
-     - +801.7 ps (pipe 0), +776.3 ps (pipe 1)
+     - +704.9 ps (pipe 0), +793.7 ps (pipe 1)
    * - Hold of the changed paths at FF
-     - +70.1 ps at least
+     - +58.0 ps at least
    * - Worst slack of the design
-     - setup at SS +15.1 ps, hold at FF +15.1 ps (sign-off)
+     - setup at SS +22.1 ps, hold at FF +13.1 ps (sign-off)
    * - Register comparison
      - equal to the synthesized patched netlist
    * - Testbench
-     - 12 of 12 runs pass on the patched RTL, 11 of 12 fail on the RTL of
-       ``lsu_eco``
+     - 13 of 13 runs pass on the patched RTL; 11 of 13 fail on the RTL of
+       ``lsu_eco``, ``byte_sign`` among them (``ecc`` and
+       ``report_starve`` pass)

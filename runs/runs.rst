@@ -250,3 +250,23 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 44,051 lsu, 44,071 lsu_eco and lsu_byte_eco
      - 7,010 lsu, 7,012 lsu_eco and lsu_byte_eco
+   * - Corrected RTL (queue turns, register-port field load, handshake through a core reset): make gds in a fresh clone, then make signoff of the commit named, all three levels; a second fresh clone gave the same lsu and lsu_eco DEF files (runs/018)
+     - fc41505 (to GDS), b76e42f
+     - GDS, own checks at all three levels, SIGNOFF PASS for lsu (28 checks), lsu_eco (29) and lsu_byte_eco (29), goals judged
+     - +20.9 lsu, +22.3 lsu_eco, +22.1 lsu_byte_eco (sign-off)
+     - 0
+     - +13.0 lsu, +13.1 lsu_eco and lsu_byte_eco at FF, both modes (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,889 lsu, 43,909 lsu_eco and lsu_byte_eco
+     - 7,006 lsu, 7,009 lsu_eco and lsu_byte_eco
+   * - Release 1.2 bars on the databases of the row above: signoff run --release at three levels, make handoff eco-handoff byte-eco-handoff (runs/018)
+     - b76e42f
+     - SIGNOFF PASS for lsu (29 checks), lsu_eco (30) and lsu_byte_eco (30) with --release; every hand-off view of the three levels
+     - +20.9 lsu, +22.3 lsu_eco, +22.1 lsu_byte_eco (sign-off)
+     - 0
+     - +13.0 lsu, +13.1 lsu_eco and lsu_byte_eco at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 43,889 lsu, 43,909 lsu_eco and lsu_byte_eco
+     - 7,006 lsu, 7,009 lsu_eco and lsu_byte_eco
