@@ -39,7 +39,7 @@ HOME; the commits after 608d5ab change records and documents only.
 
 ## Releases
 
-Release 1.2 is the commit that adds the record
+Release 1.2 is commit f72a6e2, which adds the record
 [Rebuild with the corrected queue and register-port handshake](runs/018_rtl_corrections.rst)
 to the runs of commit b76e42f. It corrects three faults of the RTL: with
 one free entry in the error queue and a report from each pipe, the pipes
