@@ -187,6 +187,133 @@ the ``lsu`` sign-off run's database and parasitics, and agree with the
 sign-off reports to 0.1 ps. The byte ECO's path figures come from the
 stage's ``reports/byte_eco_paths.rpt``.
 
+Worst paths of ``lsu`` in ``func``, from the same session. "SRAM on the
+path" is "arc" for an SRAM output arc and "check" for an SRAM input pin as
+endpoint; such a slack is an estimate, since the SRAM views are typical
+only. The worst setup paths start at input ports of the south edge
+(``fill_command`` into the fill data, ``err_ready`` into the queue's
+entries) or at a TLB macro. The worst hold paths are scan hops from a
+flip-flop's QN to the next one's SI (logic depth 0) and one write into a
+directory macro.
+
+.. list-table:: Five worst setup paths at SS, clk
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Group
+     - Slack here (ps)
+     - Logic depth
+     - Cell delay (ps)
+     - Wire delay (ps)
+     - SRAM on the path
+     - Sign-off slack (ps)
+   * - ``fill_command[2]``
+     - ``u_fill.wr_tlb_data_word[15]_reg``
+     - clk
+     - +20.9
+     - 8
+     - 471.1
+     - 102.6
+     - no
+     - +20.9
+   * - ``err_ready``
+     - ``u_replay_ctrl.entry[0][53]_reg``
+     - clk
+     - +25.9
+     - 14
+     - 482.6
+     - 110.8
+     - no
+     - +25.9
+   * - ``u_pipe0.u_tlb.g_way[1].u_tag_ram.u_macro``
+     - ``u_pipe0.u_access.c3_flags[13]_reg``
+     - clk
+     - +28.1
+     - 16
+     - 970.4
+     - 52.8
+     - arc
+     - +28.1
+   * - ``err_ready``
+     - ``u_replay_ctrl.entry[1][72]_reg``
+     - clk
+     - +28.4
+     - 14
+     - 511.7
+     - 63.4
+     - no
+     - +28.4
+   * - ``fill_command[2]``
+     - ``u_fill.wr_tlb_data_word[13]_reg``
+     - clk
+     - +28.5
+     - 8
+     - 470.6
+     - 96.6
+     - no
+     - +28.4
+
+
+.. list-table:: Five worst hold paths at FF, clk
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Group
+     - Slack here (ps)
+     - Logic depth
+     - Cell delay (ps)
+     - Wire delay (ps)
+     - SRAM on the path
+     - Sign-off slack (ps)
+   * - ``u_pipe0.u_agen.c2_sum[31]_reg``
+     - ``u_pipe0.u_dir.u_state.g_row[12].row[10]_reg``
+     - clk
+     - +13.0
+     - 0
+     - 39.2
+     - 0.3
+     - no
+     - +13.0
+   * - ``u_pipe0.u_agen.c2_sum[46]_reg``
+     - ``u_pipe0.u_agen.c2_sum[45]_reg``
+     - clk
+     - +15.7
+     - 0
+     - 40.1
+     - 0.3
+     - no
+     - +15.7
+   * - ``u_pipe0.u_align.result_id[5]_reg``
+     - ``u_pipe1.u_align.result_data[16]_reg``
+     - clk
+     - +16.5
+     - 0
+     - 36.0
+     - 1.1
+     - no
+     - +16.5
+   * - ``u_fill.wr_dir_word[0]_reg``
+     - ``u_pipe0.u_dir.g_file[0].u_ram.u_macro``
+     - clk
+     - +16.7
+     - 2
+     - 72.0
+     - 18.9
+     - check
+     - +16.7
+   * - ``u_pipe1.u_dir.u_state.g_row[39].row[21]_reg``
+     - ``u_pipe1.u_agen.c2_sum[12]_reg``
+     - clk
+     - +16.8
+     - 0
+     - 32.1
+     - 0.2
+     - no
+     - +16.8
+
+
 Worst paths of ``rp_clk`` and of the bounded crossings, ``lsu``, func:
 
 .. list-table:: Worst setup path at SS and worst hold path at FF of rp_clk, func
@@ -319,11 +446,6 @@ the same clone after the ``make signoff`` above, wrote every view, and
 Not run or not checked
 ----------------------
 
-- The path tables of the ``clk`` group were not written for this layout.
-  The worst setup path at SS is ``fill_command[2]`` to
-  ``u_fill.wr_tlb_data_word[15]_reg`` (+20.9 ps), the worst hold path at FF
-  a scan hop into ``u_pipe0.u_dir.u_state.g_row[12].row[10]_reg`` (+13.0
-  ps), both from the sign-off report.
 - The worst slew moved to 313.1 ps at SS, on the enable of a directory
   write clock gate, 7 ps from its limit; its cause was not traced.
 - Hold at FF is +13.0 ps, within the 10 ps goal but below the +15.1 ps of
