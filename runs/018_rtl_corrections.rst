@@ -36,8 +36,10 @@ queue.
 The runs
 --------
 
-All layout runs were made in fresh clones beside the working checkout with
-empty build folders, at eight threads.
+The layout runs were made in two fresh clones beside the working checkout,
+each starting with an empty build folder, at eight threads; the development
+copy of the byte stage ran in a third folder on a copy of clone A's
+builds.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +49,8 @@ empty build folders, at eight threads.
      - Result
    * - ``make gds``, clone A, cores 0 to 7
      - fc41505
-     - exit status 0 after 2,827 s (route 1,262 s, finish with hold repair
-       995 s)
+     - every stage done, 2,827 s of stage time (route 1,262 s, finish
+       with hold repair 995 s)
    * - ``make signoff``, clone A, same build folder
      - 57be660
      - stages found up to date, ``SIGNOFF PASS lsu`` (28 checks) and
@@ -60,14 +62,17 @@ empty build folders, at eight threads.
        stage, to free its cores; its ``lsu`` and ``lsu_eco`` DEF files
        equal those of clone A
    * - ``make byte-eco byte-eco-signoff``, development copy of clone A's
-       ``lsu_eco`` build
-     - b76e42f
+       ``lsu_eco`` build, at 57be660 with the ``flow/byte_eco.tcl`` that
+       b76e42f commits
+     - 57be660 and that script
      - stage and register comparison passed; the sign-off run without
        ``--record`` passed 29 checks and failed only ``record``, whose
        figures were those of the earlier layout
    * - ``make signoff``, clone A, same build folder
      - b76e42f
-     - exit status 0 after 5,808 s on cores 8 to 14, stages up to date:
+     - 5,808 s from start to the log's last line, on cores 8 to 14, stages
+       up to date, every target reported passed and none failed (the exit
+       status itself was not captured):
        ``SIGNOFF PASS lsu`` (28 checks), ``SIGNOFF PASS lsu_eco`` (29) and
        ``SIGNOFF PASS lsu_byte_eco`` (29, lock, frozen and goals included),
        every own check and planted fault passing at every level, with
@@ -122,9 +127,9 @@ changed nets. Commit b76e42f holds both changes.
 Figures
 -------
 
-Release 1.1 figures are those of the run record *Release 1.1*; this run's
-come from its sign-off reports and own checks, except where a row names
-another source.
+Release 1.1 figures are those of the run record *Release 1.1*. Those of
+this run come from the sign-off reports and own checks of the ``make
+signoff`` of b76e42f, except where a row names another source.
 
 .. list-table::
    :header-rows: 1

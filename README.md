@@ -25,7 +25,8 @@ fc41505 had filled from empty (the commits between change no stage input),
 gave **`SIGNOFF PASS lsu`** (28 checks), **`SIGNOFF PASS lsu_eco`** (29) and
 **`SIGNOFF PASS lsu_byte_eco`** (29), with the project's own checks and their planted
 faults passing at every level. A second clone, from an empty build folder,
-gave the same `lsu` and `lsu_eco` DEF files. The record
+gave the same `lsu` and `lsu_eco` DEF files (`make signoff` of 57be660,
+stopped after the `lsu_eco` stage). The record
 [Rebuild with the corrected queue and register-port handshake](runs/018_rtl_corrections.rst)
 gives these runs, and every figure below comes from them unless its row
 names another run.
@@ -75,7 +76,7 @@ branch lands, so releases are named by commit, not by tag.
 | Clock skew | 80 ps at SS, every sink (target 60) | 33.9 ps (extracted) |
 | Clock-pin slew at TT | 60 ps | 35.4 ps |
 | Outline | die at most 19,531 um2 (goal) | 98.82 x 197.64 um, 19,531 um2; core 96.66 x 193.32 um |
-| Starting utilization | 53% | 52.9% (floorplan check of this run) |
+| Starting utilization | 53% | 52.9% (floorplan check of the b76e42f run) |
 | Final utilization | | 63.5% with the macros (7,006 um2 of cells, 4,762 um2 of macros) |
 | Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 341,930 um |
 | DRC | kit deck clean | 0 judged markers; the command's deck ran on its sample of 40 of 200 windows |
@@ -110,9 +111,9 @@ check, the formal checks of the register-port crossing (`make check-formal`),
 testbench on a copy with both ECOs' patches (`make byte-eco-bench`).
 `make bench` runs the testbench alone.
 
-`make signoff` (outside CI, about two and a half hours at eight threads: `make gds` took 47 min
-from an empty build folder, and the rest of `make signoff` 1 h 37 min, in
-the runs of the record) builds the design to GDS (synthesis, floorplan,
+`make signoff` (outside CI, about two and a half hours at eight threads:
+`make gds` of fc41505 took 47 min from an empty build folder, and the rest
+of `make signoff` of b76e42f 1 h 37 min on seven cores) builds the design to GDS (synthesis, floorplan,
 placement, clock tree, routing, finish with the hold repair on the routed
 database and the Vt swap, GDS stream), runs the project's own checks on the
 final layout and their planted faults, then `signoff run signoff/lsu.toml
