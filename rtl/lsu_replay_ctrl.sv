@@ -54,6 +54,14 @@ module lsu_replay_ctrl
   logic                         pop;
   logic                         contest;
   logic                         favored;
+  logic [1:0][63:0]             marked;
+  logic [1:0][63:0]             older;
+  logic [1:0][63:0]             marked_next;
+  logic [1:0][63:0]             older_kept;
+  logic [1:0][1:0]              rank;
+  logic [1:0]                   mark_set;
+  logic [1:0]                   mark_clear;
+  logic                         pipe0_wins;
   logic [1:0]                   enter;
   logic [1:0]                   drop;
   logic [2:0]                   kept;
@@ -123,13 +131,18 @@ module lsu_replay_ctrl
 
   end
 
-  // Judge free space before the pop. When one entry is free and both pipes report, the
-  // favored pipe enters and the other pipe is favored in the next such cycle, so that
-  // neither pipe's reports can be dropped for ever while the consumer takes reports.
+  // Judge free space before the pop. When one entry is free and both pipes report, the report
+  // of higher rank enters: an older dropped mark, then a newer one, then none. Between equal
+  // ranks the favored pipe enters and the other pipe is favored next. Marks carry the choice
+  // from one replay of an operation to the next, because replays recur at a fixed period and a
+  // choice by pipe alone can drop the same operations in every round.
   assign free = 3'(DEPTH) - count;
   assign contest = report_push[0] & report_push[1] & (free == 3'd1);
-  assign enter[0] = report_push[0] & (free != 3'd0) & ~(contest & favored);
-  assign enter[1] = report_push[1] & (free != 3'd0) & ~(contest & ~favored);
+  assign rank[0] = {older[0][c3_id[0]], marked[0][c3_id[0]]};
+  assign rank[1] = {older[1][c3_id[1]], marked[1][c3_id[1]]};
+  assign pipe0_wins = (rank[0] > rank[1]) | ((rank[0] == rank[1]) & ~favored);
+  assign enter[0] = report_push[0] & (free != 3'd0) & ~(contest & ~pipe0_wins);
+  assign enter[1] = report_push[1] & (free != 3'd0) & ~(contest & pipe0_wins);
   assign drop = report_push & ~enter;
   assign dropped_count = {drop[0] & drop[1], drop[0] ^ drop[1]};
 
@@ -143,9 +156,38 @@ module lsu_replay_ctrl
       favored <= 1'b0;
     end else begin
       count <= count_next;
-      if (contest) begin
+      if (contest && rank[0] == rank[1]) begin
         favored <= ~favored;
       end
+    end
+  end
+
+  // Mark a dropped report's id, and clear the mark once the operation gets in, completes or is split
+  for (genvar p = 0; p < 2; p++) begin : g_mark
+    assign mark_set[p] = drop[p] & (cause[p] != CAUSE_CROSSING);
+    assign mark_clear[p] = c3_valid[p] & (enter[p] | (cause[p] == CAUSE_NONE) | (cause[p] == CAUSE_CROSSING));
+
+    always_comb begin
+      marked_next[p] = marked[p];
+      if (mark_set[p]) begin
+        marked_next[p][c3_id[p]] = 1'b1;
+      end
+      if (mark_clear[p]) begin
+        marked_next[p][c3_id[p]] = 1'b0;
+      end
+    end
+
+    assign older_kept[p] = older[p] & marked_next[p];
+  end
+
+  // Promote every mark to the older generation once no older mark is left
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      marked <= '0;
+      older <= '0;
+    end else begin
+      marked <= marked_next;
+      older <= (|older_kept) ? older_kept : marked_next;
     end
   end
 

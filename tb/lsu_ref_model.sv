@@ -51,6 +51,8 @@ package lsu_ref_model_pkg;
     flight_t flight [$];
     err_t    queue  [$];
     bit      favored_pipe;
+    bit      marked [2][64];
+    bit      older  [2][64];
     fill_t   fill_in_w;
     string   problem;
     realtime last_reset_time;
@@ -433,6 +435,9 @@ package lsu_ref_model_pkg;
       bit popped;
       bit [1:0] reporting;
       bit contest;
+      int rank [2];
+      int winner;
+      bit any_older;
       flight_t keep [$];
 
       if (reset) begin
@@ -440,6 +445,11 @@ package lsu_ref_model_pkg;
         flight.delete();
         queue.delete();
         favored_pipe = 0;
+        for (int p = 0; p < 2; p++)
+          for (int id = 0; id < 64; id++) begin
+            marked[p][id] = 0;
+            older[p][id] = 0;
+          end
         fill_in_w.valid = 0;
         for (int p = 0; p < 2; p++)
           for (int s = 0; s < 64; s++)
@@ -464,18 +474,24 @@ package lsu_ref_model_pkg;
       if (fill_in_w.valid) execute_fill(fill_in_w, t_edge);
 
       // Error queue: free space before the pop. With one free entry and a report from each
-      // pipe, the favored pipe enters and the other pipe is favored next time.
+      // pipe, the report of higher rank enters (older mark, newer mark, none). Between equal
+      // ranks the favored pipe enters and the other pipe is favored next time.
       free_entries = 4 - queue.size();
       reporting = '0;
+      rank = '{0, 0};
       foreach (flight[i]) begin
         if (flight[i].c0 == n - 3) begin
           int cause;
           cause = flight[i].not_ready ? CAUSE_NOT_READY : flight[i].cause;
-          if (cause != 0 && cause != CAUSE_NOT_READY && cause != CAUSE_FILL_COLLISION)
+          if (cause != 0 && cause != CAUSE_NOT_READY && cause != CAUSE_FILL_COLLISION) begin
             reporting[flight[i].pipe] = 1;
+            rank[flight[i].pipe] = older[flight[i].pipe][flight[i].op.id] ? 2 :
+                                   marked[flight[i].pipe][flight[i].op.id] ? 1 : 0;
+          end
         end
       end
       contest = reporting == 2'b11 && free_entries == 1;
+      winner = (rank[0] > rank[1]) ? 0 : (rank[1] > rank[0]) ? 1 : int'(favored_pipe);
       popped = 0;
       if (queue.size() > 0 && err_ready) begin
         void'(queue.pop_front());
@@ -485,9 +501,11 @@ package lsu_ref_model_pkg;
         foreach (flight[i]) begin
           if (flight[i].c0 == n - 3 && flight[i].pipe == p) begin
             int cause;
+            int id;
             cause = flight[i].not_ready ? CAUSE_NOT_READY : flight[i].cause;
+            id = int'(flight[i].op.id);
             if (cause != 0 && cause != CAUSE_NOT_READY && cause != CAUSE_FILL_COLLISION) begin
-              if (free_entries > 0 && !(contest && p != int'(favored_pipe))) begin
+              if (free_entries > 0 && !(contest && p != winner)) begin
                 err_t report;
                 report.valid = 1;
                 report.pipe = 1'(p);
@@ -498,15 +516,29 @@ package lsu_ref_model_pkg;
                 report.syndrome = flight[i].report_syndrome;
                 queue.push_back(report);
                 free_entries--;
+                marked[p][id] = 0;
               end else begin
                 reg_event(REG_DROPPED_REPORTS, t_edge);
+                if (cause != CAUSE_CROSSING) marked[p][id] = 1;
               end
             end
+            if (cause == 0 || cause == CAUSE_CROSSING) marked[p][id] = 0;
             count_operation(p, cause, t_edge);
           end
         end
       end
-      if (contest) favored_pipe = ~favored_pipe;
+      if (contest && rank[0] == rank[1]) favored_pipe = ~favored_pipe;
+
+      // Promote every mark once no older mark is left
+      any_older = 0;
+      for (int p = 0; p < 2; p++)
+        for (int id = 0; id < 64; id++) begin
+          older[p][id] = older[p][id] && marked[p][id];
+          if (older[p][id]) any_older = 1;
+        end
+      if (!any_older)
+        for (int p = 0; p < 2; p++)
+          for (int id = 0; id < 64; id++) older[p][id] = marked[p][id];
       if (reg_now[KEY_OCCUPANCY].low0 != queue.size()) reg_set(KEY_OCCUPANCY, t_edge, queue.size());
 
       // Fill transfer
