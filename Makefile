@@ -133,9 +133,9 @@ check-vt: place
 	CHECK_DB=$$database $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/check_vt.log 2>&1; \
 	status=$$?; grep "^check_vt:" $(LOGS)/check_vt.log; exit $$status
 
-# Register-port reset race and read data hold, proved on the RTL with SymbiYosys
+# Register-port reset race, read data hold and error queue marks, proved on the RTL with SymbiYosys
 FORMAL_BUILD := build/formal
-FORMAL_CHECKS := reset_race read_hold
+FORMAL_CHECKS := reset_race read_hold queue_marks
 check-formal:
 	@mkdir -p $(LOGS)
 	@echo "check-formal: running, logs $(LOGS)/check_formal_*.log"
@@ -181,6 +181,9 @@ faults-formal:
 	$(call formal_fault,reset_race,rp_read_held_load_outside_reset,read_held_loaded) \
 	$(call formal_fault,reset_race,regs_read_data_load_outside_reset,read_data_loaded) \
 	$(call formal_fault,read_hold,regs_handshake_cleared_by_reset,read_data_held) \
+	$(call formal_fault,queue_marks,queue_contest_by_pipe_alone,higher_rank_enters) \
+	$(call formal_fault,queue_marks,queue_promoted_every_cycle,older_closed) \
+	$(call formal_fault,queue_marks,queue_mark_kept_on_completion,passed_unmarked) \
 	exit $$failed
 
 # Constraints and taps by the sign-off command

@@ -42,12 +42,17 @@ if [ -n "$patch_file" ]; then
 fi
 mkdir -p "$build/$name" || exit 1
 
-# Run every task of the check
+# Run every task of the check, or only the proof for a planted fault. A cover task can search
+# for a long time once the faulty RTL has made an assertion false.
+tasks=()
+if [ -n "$patch_file" ] && grep -q "^prove$" "formal/$check.sby"; then
+  tasks=(prove)
+fi
 log=$build/$name/sby.log
-echo "formal: $name: running sby (limit $limit s), log $log"
+echo "formal: $name: running sby ${tasks[*]:-all tasks} (limit $limit s), log $log"
 start=$(date +%s)
 FORMAL_RTL=$rtl FORMAL_MODELS=$root/models FORMAL_DIR=$root/formal \
-  timeout "$limit" sby -f --prefix "$build/$name/run" "formal/$check.sby" > "$log" 2>&1
+  timeout "$limit" sby -f --prefix "$build/$name/run" "formal/$check.sby" "${tasks[@]}" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E "summary: (engine|successful|  (failed assertion|reached cover))|DONE" "$log" | sed 's/^SBY [0-9:]* /formal: /'
@@ -59,6 +64,9 @@ fi
 
 # Name the engine and the depth of each task
 mode=$(grep -E "^(\w+: )?mode " "formal/$check.sby" | sed 's/^\w*: *//; s/mode //' | tr '\n' '/' | sed 's,/$,,')
+if [ ${#tasks[@]} -gt 0 ]; then
+  mode=${tasks[*]}
+fi
 depth=$(grep -E "^(\w+: )?depth " "formal/$check.sby" | head -n 1 | awk '{print $NF}')
 engine=$(grep -E "^(\w+: )?smtbmc " "formal/$check.sby" | head -n 1 | sed 's/^\w*: *//; s/--keep-going //')
 method="$engine $mode depth $depth"
