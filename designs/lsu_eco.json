@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3 +rp_period_ns=4.952 +rp_phase_ns=3.07"
+      "+test=random +seed=3 +rp_period_ns=4.952 +rp_phase_ns=3.07",
+      "+test=report_phases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -780,6 +780,7 @@ module lsu_tb;
       "resets":     begin rp_period_ns = 4.953;  rp_phase_ns = 3.33;  end
       "registers":  begin rp_period_ns = 5.0113; rp_phase_ns = 2.71;  end
       "report_starve": begin rp_period_ns = 4.977; rp_phase_ns = 1.61; end
+      "report_phases": begin rp_period_ns = 5.021; rp_phase_ns = 2.47; end
       default: begin
         rp_period_ns = 4.99 + 0.004 * (seed % 8);
         rp_phase_ns = 0.5 + 0.37 * (seed % 10);
@@ -817,6 +818,7 @@ module lsu_tb;
       "resets":     test_resets();
       "registers":  test_registers();
       "report_starve": test_report_starve();
+      "report_phases": test_report_phases();
       "random":     test_random();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2399,6 +2401,259 @@ module lsu_tb;
     wait_all();
     read_register(REG_DROPPED_REPORTS, dropped);
     note($sformatf("DROPPED_REPORTS reads %0d", dropped));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Replays at a fixed period against a queue with one free entry
+
+  // Each operation is sent again in the cycle after its result, so it is in C0 once every
+  // PHASE_PERIOD cycles and always at the same phase.
+  localparam int PHASE_PERIOD = 7;
+
+  // Nine loads of one TLB set: L0 to L5 (ids 0 to 5) and B (id 6) on pipe 0, C (id 7) and X (id 8)
+  // on pipe 1. B and C hold both ways from their first reports, and their writes arrive in cycles
+  // 40 and 41, while the queue stays full until cycle 46. The two contests of a round then fall at
+  // phase 0 (L5 against C) and phase 1 (B against X). With +swap=1, B and X are at phase 0 and C at
+  // phase 1.
+  task automatic test_report_phases();
+    bit [63:0] ea [9];
+    int serial [9];
+    int issue [9];
+    int pipe [9];
+    bit finished [9];
+    int reports [9];
+    int holder [2];
+    int occupancy [longint];
+    bit [1:0] reporting [longint];
+    int swap;
+    int set;
+    int mark;
+    int taken;
+    int deferred;
+    int contests;
+    int done_count;
+    int k;
+    int way;
+    int early_ticket;
+    int holding_writes;
+    int position;
+    longint start;
+    longint n;
+    longint expected_c0;
+    longint seen_fills;
+    bit [31:0] dropped;
+    string name [9];
+    string waiting;
+    string counts;
+    err_t report;
+    request_t r;
+    fill_t f;
+    swap = 0;
+    void'($value$plusargs("swap=%d", swap));
+    power_on(10.4, 19.6);
+    set = 7'h35;
+
+    // Schedule of the first attempts, in cycles from cycle 0
+    for (k = 0; k < 6; k++) begin
+      pipe[k] = 0;
+      issue[k] = (k < 5) ? 2 + k : (swap ? 8 : 7);
+      name[k] = $sformatf("L%0d", k);
+    end
+    pipe[6] = 0;
+    issue[6] = swap ? 0 : 1;
+    name[6] = "B";
+    pipe[7] = 1;
+    issue[7] = swap ? 1 : 0;
+    name[7] = "C";
+    pipe[8] = 1;
+    issue[8] = swap ? 7 : 8;
+    name[8] = "X";
+
+    step_begin($sformatf("nine 8-byte loads to nine pages of one tlb set, %s",
+                         swap ? "B and X at phase 0, C at phase 1" : "C at phase 0, B and X at phase 1"));
+    for (k = 0; k < 9; k++) begin
+      bit [63:0] page;
+      page = (64'(20 + k) << 19) | (64'(set) << 12);
+      core.map_page(page, core.fresh_frame());
+      ea[k] = page + 64'(k) * 64'h100;
+      serial[k] = core.new_request(pipe[k], ea[k], 2'b11, 3'd7, 1'b0, 1'b0, 1'b1);
+      core.requests[serial[k]].id = k;
+      finished[k] = 0;
+      reports[k] = 0;
+    end
+    core.refill_by_test = 1;
+    core.err_ready_percent = 100;
+    start = edge_count + 2;
+    note($sformatf("cycle 0 is bench cycle %0d, tlb set %02h", start, set));
+
+    step_begin("ways 0 and 1 held for C and B, err_ready low in cycles 6 to 45");
+    holder = '{-1, -1};
+    mark = core.err_log.size();
+    taken = mark;
+    deferred = 0;
+    contests = 0;
+    done_count = 0;
+    early_ticket = -1;
+    holding_writes = 0;
+    seen_fills = core.fill_transfers;
+    while (done_count < 9 && !bench_failed) begin
+      @(cycle_done);
+      n = edge_count - start;
+
+      // Queue each operation in the cycle before its first C0
+      for (k = 0; k < 9; k++) if (issue[k] == n + 1) core.enqueue(serial[k], start + n + 1);
+
+      // Set err_ready of the next cycle
+      core.err_ready_percent = (n + 1 >= 6 && n + 1 <= 45) ? 0 : 100;
+
+      // Count the cycles with one free entry and a report from each pipe
+      occupancy[n] = model.queue.size();
+      reporting[n - 3] = 2'b00;
+      for (k = 0; k < 9; k++) begin
+        r = core.requests[serial[k]];
+        if (r.c0 + 6 == edge_count && r.last.cause != CAUSE_NONE && r.last.cause != CAUSE_NOT_READY &&
+            r.last.cause != CAUSE_FILL_COLLISION)
+          reporting[n - 3][r.pipe] = 1'b1;
+      end
+      if (reporting[n - 3] == 2'b11 && occupancy.exists(n - 3) && occupancy[n - 3] == 3) contests++;
+
+      // Note completions and release the ways they held
+      for (k = 0; k < 9; k++) begin
+        if (!finished[k] && core.requests[serial[k]].done) begin
+          finished[k] = 1;
+          done_count++;
+          note($sformatf("cycle %0d: %s (pipe %0d id %0d) completes after %0d attempts", n, name[k],
+                         pipe[k], k, core.requests[serial[k]].attempts));
+        end
+      end
+      for (way = 0; way < 2; way++) begin
+        if (holder[way] >= 0 && finished[holder[way]]) begin
+          note($sformatf("cycle %0d: tlb way %0d released by %s", n, way, name[holder[way]]));
+          holder[way] = -1;
+        end
+      end
+
+      // Check that every operation keeps its phase
+      for (k = 0; k < 9; k++) begin
+        if (!finished[k] && n >= issue[k]) begin
+          expected_c0 = start + issue[k] + PHASE_PERIOD * ((n - issue[k]) / PHASE_PERIOD);
+          if (core.requests[serial[k]].c0 != expected_c0)
+            bench_fail($sformatf("%s last in C0 in cycle %0d, expected in cycle %0d", name[k],
+                                 core.requests[serial[k]].c0 - start, expected_c0 - start));
+        end
+      end
+
+      // Check the first reports and the two TLB writes of C and B
+      if (n == 7 && (taken - mark != 2 || reports[6] != 1 || reports[7] != 1))
+        bench_fail($sformatf("%0d reports taken by cycle 5, expected the TLB_MISS of C and of B",
+                             taken - mark));
+      if (n == 43 && holding_writes != 2)
+        bench_fail($sformatf("%0d TLB_WRITEs for C and B by cycle 41, expected 2", holding_writes));
+      while (seen_fills < core.fill_transfers) begin
+        position = core.fill_log.size();
+        position = position - int'(core.fill_transfers - seen_fills);
+        f = core.fill_log[position];
+        seen_fills++;
+        if (f.command == FILL_TLB_WRITE && f.index == 7'(set) && n - 1 <= 41) begin
+          way = int'(f.way[0]);
+          holding_writes++;
+          note($sformatf("cycle %0d: TLB_WRITE of way %0d transferred", n - 1, way));
+          if (n - 1 != 40 + way || f.vtag != ea[7 - way][63:19])
+            bench_fail($sformatf("TLB_WRITE of way %0d in cycle %0d, expected the page of %s in cycle %0d",
+                                 way, n - 1, name[7 - way], 40 + way));
+        end
+      end
+
+      // Act on the reports taken in the cycle before
+      while (taken < core.err_log.size()) begin
+        report = core.err_log[taken];
+        taken++;
+        k = int'(report.id);
+        if (k > 8 || int'(report.pipe) != pipe[k] || report.address != ea[k]) begin
+          bench_fail($sformatf("report of pipe %0d id %0d at %016h from no operation of the test", report.pipe,
+                               report.id, report.address));
+          break;
+        end
+        reports[k]++;
+
+        // The case needs the first reports of C and B in cycles 4 and 5
+        if (n - 1 == 4 || n - 1 == 5) begin
+          if (int'(report.cause) != CAUSE_TLB_MISS || k != ((n - 1 == 4) == (swap != 0) ? 6 : 7))
+            bench_fail($sformatf("report taken in cycle %0d is %s with cause %s, expected the TLB_MISS of %s",
+                                 n - 1, name[k], cause_name(int'(report.cause)),
+                                 ((n - 1 == 4) == (swap != 0)) ? "B" : "C"));
+        end
+        if (finished[k]) continue;
+        case (int'(report.cause))
+          CAUSE_TLB_MISS: begin
+            if (core.tlb_way_of(ea[k]) < 0) begin
+              if (k == 6 || k == 7) begin
+                way = 7 - k;
+                holder[way] = k;
+                note($sformatf("cycle %0d: way %0d held for %s", n, way, name[k]));
+
+                // Queue both writes once both ways are held, C's first, because the fill queue is in order
+                if (holder[0] == 7 && holder[1] == 6) begin
+                  for (way = 0; way < 2; way++)
+                    core.shadow_tlb_write(set, way, ea[7 - way][63:19], core.frame_of(ea[7 - way]),
+                                          start + 40 + way);
+                  note($sformatf("cycle %0d: TLB_WRITEs for C and B queued for cycles 40 and 41", n));
+                end
+              end else begin
+                way = (holder[0] < 0) ? 0 : (holder[1] < 0) ? 1 : -1;
+                if (way < 0) begin
+                  deferred++;
+                end else begin
+                  core.shadow_tlb_write(set, way, ea[k][63:19], core.frame_of(ea[k]), 0);
+                  holder[way] = k;
+                  note($sformatf("cycle %0d: TLB_WRITE of way %0d for %s", n, way, name[k]));
+                end
+              end
+            end
+          end
+          CAUSE_DIR_MISS: begin
+            if (core.dir_way_of(ea[k]) < 0) begin
+              core.dir_install(ea[k]);
+              note($sformatf("cycle %0d: DIR_WRITE for %s", n, name[k]));
+            end
+          end
+          default: bench_fail($sformatf("report of %s with cause %s", name[k], cause_name(int'(report.cause))));
+        endcase
+      end
+
+      if (n == 60) early_ticket = submit(1'b0, REG_DROPPED_REPORTS, 0);
+      if (n % 500 == 0 && n > 0)
+        note($sformatf("cycle %0d: %0d of 9 complete, %0d reports taken, %0d deferred, %0d contests", n,
+                       done_count, taken - mark, deferred, contests));
+      if (n >= STARVE_BOUND && done_count < 9) begin
+        waiting = "";
+        counts = "";
+        for (k = 0; k < 9; k++) begin
+          if (!finished[k]) waiting = {waiting, " ", name[k]};
+          counts = {counts, $sformatf(" %s %0d", name[k], reports[k])};
+        end
+        note($sformatf("reports taken of each operation:%s", counts));
+        note($sformatf("%0d contests, %0d deferred misses", contests, deferred));
+        wait_job(early_ticket);
+        read_register(REG_DROPPED_REPORTS, dropped);
+        note($sformatf("DROPPED_REPORTS reads %0d when read in cycle 60 and %0d in cycle %0d",
+                       rp_results[early_ticket], dropped, edge_count - start));
+        bench_fail($sformatf("operations not complete %0d cycles after cycle 0:%s", STARVE_BOUND, waiting));
+      end
+    end
+    if (bench_failed) return;
+    note($sformatf("cycle %0d: all nine complete, %0d reports taken, %0d deferred", n, taken - mark, deferred));
+    note($sformatf("%0d cycles with one free entry and a report from each pipe", contests));
+    for (k = 0; k < 9; k++) expect_cause(serial[k], CAUSE_TLB_MISS, $sformatf("%s, first attempt", name[k]));
+    if (contests == 0) bench_fail("no cycle with one free entry and a report from each pipe");
+
+    step_begin("dropped reports");
+    core.refill_by_test = 0;
+    wait_all();
+    wait_job(early_ticket);
+    read_register(REG_DROPPED_REPORTS, dropped);
+    note($sformatf("DROPPED_REPORTS reads %0d when read in cycle 60 and %0d at the end",
+                   rp_results[early_ticket], dropped));
   endtask
 
 endmodule

@@ -19,6 +19,8 @@ runs=(
   "+test=random +seed=2"
   "+test=random +seed=3 +rp_period_ns=4.952 +rp_phase_ns=3.07"
   "+test=report_starve"
+  "+test=report_phases"
+  "+test=report_phases +swap=1"
 )
 
 # Build
