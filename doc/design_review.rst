@@ -44,10 +44,19 @@ integration notes*.
        operation and splits a crossing one. Reports carry the operation tag
        and serve as a log and a request channel, so a dropped report costs
        one more replay. When one queue entry is free and both pipes report,
-       the pipes take turns at it, so neither pipe is shut out.
+       a report whose operation was dropped before ranks first, by dropped
+       marks of each pipe and id in two generations.
      - Sizes and crossings run with ``err_ready`` held low, in which every
-       operation completes after its resends. The Murphi message and
-       pipeline models check that no operation is replayed for ever.
+       operation completes after its resends. Runs ``report_starve`` and
+       ``report_phases`` keep one queue entry free against reports of both
+       pipes, and every operation completes. The formal check
+       ``queue_marks`` proves the marks and ranks on the RTL. The message
+       model checks that no operation is replayed for ever, with one
+       pending report. The pipeline model checks, with two operations per
+       pipe and free traffic, that an operation with an older mark loses at
+       most two contests, and with a round of 4 cycles and every
+       arrangement of phases, that no operation is dropped in two
+       successive rounds while ``err_ready`` is high.
    * - R3
      - The directory state flip-flops (valid, absolute bits 13:12) had no
        check. An upset in abs12 of a valid way gives a clean match for

@@ -160,14 +160,16 @@ After a core reset the TLB and the directory are empty.
 Error port
 ==========
 
-The error port is a log and a request channel for the miss and recovery
-logic. It is a valid/ready port with a four-entry queue behind it. You may
-hold ``err_ready`` low for as long as you need. When the queue is full, new
-reports are dropped and counted in DROPPED_REPORTS, but the operation is
-still replayed on the result bus. A dropped report therefore costs one more
-replay, and the replayed operation reports again. When one entry is left and
-both pipes report, the pipes take turns at it. NOT_READY and FILL_COLLISION
-need no action and are never reported. The fields and the queue rules are in
+The error port is a log and a request channel for the miss and recovery logic.
+It is a valid/ready port with a four-entry queue behind it. You may hold
+``err_ready`` low for as long as you need. When the queue is full, new reports
+are dropped and counted in DROPPED_REPORTS, but the operation is still
+replayed on the result bus. A dropped report therefore costs one more replay,
+and the replayed operation reports again. When one entry is left and both
+pipes report, a report whose operation was dropped before goes first, so while
+you take reports, an operation that keeps reporting gets a report into the
+queue within a bounded number of replays. NOT_READY and FILL_COLLISION need no
+action and are never reported. The fields and the queue rules are in
 *Erromango-LSU interface*, section Error reports.
 
 

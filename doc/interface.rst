@@ -1145,13 +1145,36 @@ entries, both reports enter, pipe 0's ahead of pipe 1's. With none free,
 every report is dropped. A report that does not enter is counted in
 DROPPED_REPORTS, and its operation is still replayed on the result bus.
 
-With exactly one free entry and a report from each pipe, the favored pipe's
-report enters and the other is dropped. The other pipe is then favored, so
-the pipe dropped in the last such cycle enters in the next one. The core
-reset makes pipe 0 the favored pipe. While the consumer takes reports, no
-pipe's reports are dropped in two successive such cycles, so neither pipe is
-shut out of the queue, and an operation whose report was dropped reports
-again on its next replay.
+With exactly one free entry and a report from each pipe, the report of
+higher rank enters and the other is dropped. A report ranks by the dropped
+mark of its pipe and ``issP_id``: an older mark ranks first, a newer mark
+second and no mark last. Between reports of equal rank, the favored pipe's
+report enters and the other pipe is favored next. The core reset makes pipe
+0 the favored pipe, and the favored pipe changes only in a cycle of equal
+ranks.
+
+Each pipe keeps one dropped mark for each ``issP_id`` value, and the core
+reset clears them all.
+
+- A dropped report sets the mark of its pipe and id, unless its cause is
+  CROSSING, because a crossing operation comes back as two parts.
+- The mark is cleared when a report of that pipe and id enters the queue,
+  and when an operation with that id completes on that pipe or is replayed
+  there with CROSSING. Replays with NOT_READY and FILL_COLLISION leave it as
+  it is.
+- A mark set while an older mark is left on either pipe is newer. At the
+  end of a cycle in which no older mark is left, every mark becomes older.
+
+While the consumer takes a report in every cycle, the queue has a free entry
+at the start of every cycle but the first, so reports are dropped only in
+cycles with one free entry and a report from each pipe. A report with an
+older mark then loses only to another report with an older mark, which
+clears as it enters, and no mark becomes older until every older mark has
+cleared. An operation that keeps being resent and keeps reporting therefore
+gets a report into the queue within a bounded number of its replays. When
+every operation is resent a fixed number of cycles after its result, an
+operation whose report was dropped in such a cycle enters at its next
+replay that reports.
 
 .. list-table::
    :header-rows: 1
@@ -1164,19 +1187,61 @@ again on its next replay.
      - Both enter, pipe 0's ahead of pipe 1's.
      - It enters.
    * - 1
-     - The favored pipe enters. The other is dropped (count + 1), even
-       when the head leaves in that cycle, and is favored next.
+     - The higher rank enters, or the favored pipe's at equal ranks. The
+       other is dropped (count + 1), even when the head leaves in that
+       cycle.
      - It enters.
    * - 0
      - Both are dropped (count + 2), even when the head leaves in that
        cycle.
      - It is dropped (count + 1), even when the head leaves in that cycle.
 
-For example, take 3 entries in use, pipe 0 favored, and the head leaving in
-each of two successive cycles in which each pipe reports. In the first
-cycle pipe 0's report enters and pipe 1's is dropped. In the second, pipe
-1's report enters and pipe 0's is dropped. The queue holds 3 entries after
-each cycle, and DROPPED_REPORTS counts 2, one for each pipe.
+For example, take 3 entries in use, pipe 0 favored, no marks, the head
+leaving in every cycle and a report from pipe 0 in every cycle. Each row is
+one cycle, and the queue holds 3 entries after each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 24 12 30
+
+   * - Cycle
+     - Pipe 0
+     - Pipe 1
+     - Enters
+     - Dropped
+     - Marks after the cycle
+   * - 1
+     - A
+     - C
+     - A (equal ranks, pipe 0 favored)
+     - C
+     - C older, pipe 1 favored
+   * - 2
+     - B
+     - X
+     - X (equal ranks, pipe 1 favored)
+     - B
+     - C older, B newer, pipe 0 favored
+   * - 3 to 7
+     - others
+     - none
+     - pipe 0's
+     - none
+     - no change
+   * - 8
+     - A
+     - C
+     - C (older mark)
+     - A
+     - B and A older
+   * - 9
+     - B
+     - X
+     - B (older mark)
+     - X
+     - A older, X newer
+
+DROPPED_REPORTS counts one in each of cycles 1, 2, 8 and 9.
 
 
 Register port
@@ -1375,7 +1440,8 @@ transfer into it.
      - ``rst_n`` (core)
      - ``rp_rst_n`` (register port)
    * - Minimum low time
-     - 4 ``clk`` cycles.
+     - 4 ``clk`` cycles. ``rp_clk`` may run or stop, once the power-up rule
+       of the ``rp_rst_n`` column has been met.
      - 4 ``rp_clk`` cycles, with ``clk`` running. After power-up, this
        length must be met, with ``rp_clk`` running, before ``rst_n``
        rises.

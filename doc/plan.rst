@@ -649,6 +649,10 @@ testbench runs on the RTL and on the netlists.
        control.
    * - random
      - Random operations, fills, errors and register accesses.
+   * - error queue contests
+     - Runs ``report_starve`` and ``report_phases``. Reports from both pipes
+       meet one free queue entry in every round of replays, while the miss
+       logic holds both TLB ways of one set. Every operation must complete.
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -691,6 +695,9 @@ The project's own checks cover what sign-off does not measure.
 - A floorplan and scan check holds the placed design and the flow settings to
   this plan (utilization, keep-outs, pin sides, macro orientation, chains,
   routing layers).
+- SymbiYosys proofs on the RTL cover the register port at a core reset
+  (``reset_race``, ``read_hold``) and the error queue's dropped marks and
+  contests (``queue_marks``).
 
 Each check is seen to fail once on a bad input, and a check that cannot run
 fails. The review of this plan before design work is recorded in

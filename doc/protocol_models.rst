@@ -8,8 +8,9 @@ RTL. The message model (``lsu_messages.m``) follows operations, results,
 reports and fill commands between the issue unit, the LSU, the data cache and
 the core's miss logic, without time. The pipeline model (``lsu_pipeline.m``)
 follows one pipe and the fill port cycle by cycle, with the tables that a
-lookup reads and the collision rules of section Fill against lookup. Both are
-checked with Rumur, an explicit-state model checker.
+lookup reads and the collision rules of section Fill against lookup, and
+the error queue of both pipes with its dropped marks. Both are checked with
+Rumur, an explicit-state model checker.
 
 
 Running the models
@@ -29,6 +30,14 @@ generated C, the binaries and the logs go to ``build/model`` (set ``BUILD``
 to move them). A run fails when the verifier reports an error, when a cover
 is never reached, when ``rumur`` is missing, and when the check takes longer
 than 300 s (``MODEL_TIME_LIMIT``). The models are not part of CI.
+
+The pipeline model is checked in four runs, one for each part: the lookups
+(``lsu_pipeline``) and the error queue under free, periodic and jittered
+traffic (``lsu_pipeline_free``, ``lsu_pipeline_periodic`` and
+``lsu_pipeline_jittered``). The make file selects the part with
+``MODEL_PART``, which sets the model's ``PART`` constant, so each part has
+its own time limit. A run of one part counts the covers of the other parts
+as reached.
 
 Each model has a ``FAULT`` constant, 0 by default, which selects one broken
 variant. ``make -C model faults`` builds every variant and passes only if
@@ -139,11 +148,52 @@ undefined. The state entries are read in C2. Only the replays of section
 Fill against lookup are modelled, with no stall or bypass.
 
 One operation is in the pipe at a time, because lookups in one pipe do not
-interact. The error queue is checked from a second start state, in which
-both pipes' C3 reports and ``err_ready`` are free inputs. The queue has four
-entries and follows *Erromango-LSU interface*, section Queue full, including
-the favored pipe. A cycle in which exactly one entry is free and both pipes
-report is called a contest below.
+interact.
+
+The error queue is checked apart from the lookups, from start states of its
+own in which each pipe's C3 is an input. The queue has four entries and
+follows *Erromango-LSU interface*, section Queue full, with the favored pipe
+and the dropped marks of each pipe and operation in their two generations.
+A cycle in which exactly one entry is free and both pipes report is called a
+contest below. Three kinds of traffic drive the queue from the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - Traffic
+     - Operations
+     - Each cycle
+   * - Free
+     - 2 per pipe.
+     - Each pipe gives one of: nothing (an empty C3 or a replay with
+       NOT_READY or FILL_COLLISION), a report, a completion or a CROSSING
+       report of either operation. ``err_ready`` is free.
+   * - Periodic
+     - Operation k of a pipe has phase k of a round of 4 cycles. Every
+       subset of the phases is tried on each pipe.
+     - Every operation reports at its phase in every round. ``err_ready`` is
+       free until a cycle that the checker chooses, and high from then on.
+   * - Jittered
+     - As for periodic traffic, with up to 3 operations on pipe 0 and 2 on
+       pipe 1.
+     - Every operation reports once in every round, 0 to 2 cycles after its
+       phase, and each pipe reports at most once a cycle. ``err_ready`` is
+       driven as for periodic traffic.
+
+Two operations per pipe is the fewest with which an operation can lose to
+more than one operation of the other pipe. In the design an operation that
+is replayed is resent in the cycle after its result, so it is in C0 once
+every 7 cycles, and a pipe can have up to 7 operations in a round. A round
+of 4 cycles keeps each run within minutes and still gives 0 to 4 contests a
+round, so both even and odd counts, and a queue that stays at three entries
+while one pipe reports in every cycle. With fixed phases the result should
+not depend on the period, because the contest at a phase always pairs the
+same two operations. While ``err_ready`` is held high, only contests drop
+reports, and the loser of a contest has a mark in the next round while the
+winner has none, so the loser enters then. You should read this as the
+reason the small period is enough, not as a checked result for a period of
+7.
 
 The model checks the following:
 
@@ -161,11 +211,22 @@ The model checks the following:
   (STATE_PARITY). An error in a used word always gives its ECC or parity
   cause unless a TLB cause ranks higher. A double error that includes the
   valid bit of a valid entry gives the outcome of an invalid entry.
-- Every reported replay is either queued or counted as dropped, reports leave
-  in the order they entered, and the queue never holds more than four.
-- Pipe 0 enters in the first contest after the reset. In every later
-  contest the pipe that was dropped in the previous one enters, so neither
-  pipe can be dropped in two contests in a row.
+- The queue never holds more than four reports. On free traffic, every
+  reported replay is either queued or counted as dropped, and reports leave
+  in the order they entered.
+- On free traffic, the marks follow the rule. Every older mark is also a
+  mark, no mark is left newer at the end of a cycle without an older mark,
+  and the older generation gains no member while older marks remain. No
+  report of lower rank (older mark, newer mark, none) wins a contest, and
+  the first contest of equal ranks after the reset goes to pipe 0.
+- On free traffic, an operation with an older mark loses at most 2
+  contests, one to each operation of the other pipe, before its mark clears.
+- On periodic traffic, no operation is dropped in two successive rounds,
+  counted from the second cycle in which ``err_ready`` is held high. This is
+  checked for every arrangement of phases and every state in which
+  ``err_ready`` rises for good.
+- On jittered traffic, under the same conditions, no operation is dropped
+  in more than 3 successive rounds, and 3 is reached.
 
 
 Broken variants
@@ -217,18 +278,56 @@ Broken variants
      - 4
      - No replay for C1 = W of a TLB command.
      - lookup uses a TLB read that did not happen
-   * - pipeline
+   * - pipeline, free
      - 5
      - Both reports enter when one entry is free.
      - queue overflows
-   * - pipeline
+   * - pipeline, periodic
      - 6
-     - Pipe 0 always takes the one free entry.
-     - pipe dropped in the last contest is dropped again
-   * - pipeline
+     - The rule without marks: the favored pipe enters every contest and is
+       changed at each.
+     - operation dropped in two successive rounds
+   * - pipeline, jittered
+     - 6
+     - As above.
+     - operation dropped in four successive rounds of jittered traffic
+   * - pipeline, free
      - 7
      - The reset favors pipe 1.
-     - first contest after the reset does not favor pipe 0
+     - first tie after the reset does not favor pipe 0
+   * - pipeline, free
+     - 8
+     - Marks never become older.
+     - marks become older once no older mark is left
+   * - pipeline, free
+     - 9
+     - Marks become older in every cycle, even while older marks remain.
+     - older generation gains a member while older marks remain
+   * - pipeline, free
+     - 10
+     - The rank ignores the older generation.
+     - report of lower rank wins a contest
+   * - pipeline, free
+     - 11
+     - A report that enters keeps its mark.
+     - operation with an older mark loses more contests than the other pipe
+       has operations
+   * - pipeline, free
+     - 12
+     - A cleared mark stays in the older generation.
+     - every older mark is also a mark
+   * - pipeline, free
+     - 13
+     - The pop takes the newest entry.
+     - report leaves out of order
+   * - pipeline, free
+     - 14
+     - A report dropped in a contest is not counted.
+     - every reported replay is queued or counted as dropped
+   * - pipeline, free
+     - 15
+     - The count misses the pop in a cycle in which both reports enter.
+     - queue holds what was pushed and not popped
 
 
 Results
@@ -236,11 +335,13 @@ Results
 
 Both models pass in their normal configuration, and every broken variant
 fails with its own error. The figures below are from the last runs of
-``make model`` and ``make -C model faults`` on this project's machine with 4
-threads. Generating and compiling each verifier takes about 5 s more, and
-check times varied by up to 10 s between runs. A variant stops at its first
-error, so its state count and its first error depend on the thread
-schedule. For that reason FAULT 2 of the message model may end on either of
+``make -C model`` and ``make -C model faults``, pinned to two cores with 4
+threads. Generating and compiling each verifier takes about 7 s more. On
+the same cores the earlier pipeline model, lookups and queue in one run,
+took 128 s. Its lookups part now takes about 155 s, because each state has
+grown from 156 to 250 bits with the marks and the periodic traffic. A
+variant stops at its first error, so its state count and its first error
+depend on the thread schedule. For that reason FAULT 2 of the message model may end on either of
 its two errors.
 
 .. list-table::
@@ -254,32 +355,56 @@ its two errors.
    * - lsu_messages
      - 1,928,126
      - 7,210,094
-     - 38 s
-   * - lsu_pipeline
-     - 1,813,280
-     - 48,769,524
      - 59 s
+   * - lsu_pipeline
+     - 1,807,328
+     - 48,721,908
+     - 155 s
+   * - lsu_pipeline_free
+     - 128,960
+     - 12,638,080
+     - 63 s
+   * - lsu_pipeline_periodic
+     - 1,128,544
+     - 2,449,362
+     - 43 s
+   * - lsu_pipeline_jittered
+     - 2,336,447
+     - 11,713,766
+     - 133 s
    * - lsu_messages, FAULT 3
      - 1,760,754
      - 6,530,584
-     - 60 s
+     - 70 s
    * - lsu_pipeline, FAULT 2
-     - 1,023,806
-     - 9,281,916
-     - 12 s
+     - 919,232
+     - 9,710,128
+     - 32 s
+   * - lsu_pipeline_jittered, FAULT 6
+     - 1,882,589
+     - 9,307,039
+     - 105 s
+   * - lsu_pipeline_free, FAULT 11
+     - 43,804
+     - 2,156,408
+     - 11 s
    * - other variants
-     - 1,043 to 358,091
-     - up to 1,242,954
-     - 3 s or less
+     - 6 to 432,948
+     - up to 1,494,926
+     - 5 s or less
 
-``make model`` took 1 min 46 s and ``make -C model faults`` 2 min 12 s in
-all. In the message model, most of the time is the liveness check, which
+``make -C model`` took 8 min 11 s and ``make -C model faults`` 6 min 28 s
+in all. In the message model, most of the time is the liveness check, which
 Rumur runs on one thread after the search.
 
-Every cover of both models was reached, among them a report dropped on a
-full queue, a crossing completed in two parts, a line moved between its two
-sets, a pipe 1 report dropped in a contest whose pop frees an entry, a pipe
-0 report dropped in a contest, and a hit whose access falls in W of a
+Every cover of both models was reached in its own part, among them a report
+dropped on a full queue, a crossing completed in two parts, a line moved
+between its two sets, a pipe 1 report dropped in a contest whose pop frees
+an entry, a pipe 0 report dropped in a contest, an older mark entering over
+a newer one, an operation with an older mark losing a contest to each
+operation of the other pipe, a dropped CROSSING report, a drop on periodic
+traffic while ``err_ready`` is held high, an operation of jittered traffic
+dropped in 3 successive rounds, and a hit whose access falls in W of a
 directory command.
 
 
@@ -356,14 +481,18 @@ dca accesses that can still name it have been served, which is up to cycle W
 of the invalidation.
 
 **The pop does not make room for a second report.** With three entries, a
-pop and a report from each pipe in one cycle, the favored pipe's report
-enters, the other is dropped and counted, and the queue holds three entries
-after the cycle. In the next contest the dropped pipe enters. If pipe 0
-always took the free entry (FAULT 6), pipe 1 would be dropped in every
-contest, and a queue kept at three entries would never take a pipe 1 report.
-This follows *Erromango-LSU interface*, section Queue full. The testbench
-run ``report_starve`` keeps the queue at three entries with a report from
-pipe 0 in every cycle, and every operation of both pipes completes.
+pop and a report from each pipe in one cycle, one report enters, the other
+is dropped and counted, and the queue holds three entries after the cycle.
+A choice by pipe alone is not enough, even when the favored pipe changes at
+every contest. Replays recur at a fixed period, so with an even number of
+contests in a round every phase has the same winner in every round, and the
+operation that loses at a phase never enters. In FAULT 6 pipe 0 reports at
+all four phases and pipe 1 at two, and the pipe 1 operation at the last
+phase is dropped in the first two rounds after ``err_ready`` rises. With
+the dropped marks of *Erromango-LSU interface*, section Queue full, the
+loser at a phase ranks above the winner in the next round. The testbench
+runs ``report_starve`` and ``report_phases`` give separate evidence on the
+RTL for such traffic.
 
 
 Decisions made while writing the models
@@ -410,5 +539,18 @@ The pipeline model leaves out the other pipe's lookups (they see the same
 tables at the same times), the contents of the second directory set, the
 sweep of more than one TLB set, the result data, the counters other than
 DROPPED_REPORTS, register writes in the cycle of an event, and both resets
-in mid-traffic. Its error queue is checked apart from the lookups, with the
-C3 outcome as a free input.
+in mid-traffic.
+
+The error queue part models the rule of section Queue full, not the RTL. It
+has no report contents, and its operations are few: 2 per pipe in free
+traffic and up to 4 per pipe in a round of 4 cycles in periodic traffic,
+where the design has 64 ids and up to 7 operations per pipe in a round of 7
+cycles. Free traffic has no fairness, so it bounds the contests that an
+operation with an older mark can lose, but not how long a newer mark waits,
+because an operation with an older mark may never report again. Periodic
+and jittered traffic have no completions, CROSSING reports or unreported
+replays, and every operation reports in every round. Drops in the first
+cycle with ``err_ready`` held high, when the queue can be full, are not
+counted. The bound of 3 rounds holds for the jittered traffic above, and no
+bound is checked for the design's period and number of operations. Queue
+order and the count of dropped reports are checked on free traffic only.

@@ -11,8 +11,15 @@ all: messages pipeline
 messages:
 	$(CHECK) $(MODEL_DIR)/lsu_messages.m lsu_messages $(BUILD)
 
+# The pipeline model runs in four parts, each within the time limit: the
+# lookups, and the error queue under free, periodic and jittered traffic.
+PIPELINE := $(MODEL_DIR)/lsu_pipeline.m
+
 pipeline:
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline $(BUILD)
+	MODEL_PART=1 $(CHECK) $(PIPELINE) lsu_pipeline $(BUILD)
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_free $(BUILD)
+	MODEL_PART=3 $(CHECK) $(PIPELINE) lsu_pipeline_periodic $(BUILD)
+	MODEL_PART=4 $(CHECK) $(PIPELINE) lsu_pipeline_jittered $(BUILD)
 
 # Each broken variant must fail with its own error (an extended regular
 # expression). Without the wait for accesses, either a hit reads a reused
@@ -23,13 +30,22 @@ faults:
 	$(CHECK) $(MODEL_DIR)/lsu_messages.m lsu_messages_fault3 $(BUILD) 3 'liveness property "every operation completes" violated'
 	$(CHECK) $(MODEL_DIR)/lsu_messages.m lsu_messages_fault4 $(BUILD) 4 'TLB_MULTI: a page is mapped in two ways'
 	$(CHECK) $(MODEL_DIR)/lsu_messages.m lsu_messages_fault5 $(BUILD) 5 'an entry is taken twice from operations that had not used it'
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault1 $(BUILD) 1 'lookup compares a directory half read at the edge that wrote it'
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault2 $(BUILD) 2 'dca access names a directory entry that has changed'
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault3 $(BUILD) 3 'single error in a used TLB word is not reported'
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault4 $(BUILD) 4 'lookup uses a TLB read that did not happen'
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault5 $(BUILD) 5 'queue overflows'
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault6 $(BUILD) 6 'pipe dropped in the last contest is dropped again'
-	$(CHECK) $(MODEL_DIR)/lsu_pipeline.m lsu_pipeline_fault7 $(BUILD) 7 'first contest after the reset does not favor pipe 0'
+	MODEL_PART=1 $(CHECK) $(PIPELINE) lsu_pipeline_fault1 $(BUILD) 1 'lookup compares a directory half read at the edge that wrote it'
+	MODEL_PART=1 $(CHECK) $(PIPELINE) lsu_pipeline_fault2 $(BUILD) 2 'dca access names a directory entry that has changed'
+	MODEL_PART=1 $(CHECK) $(PIPELINE) lsu_pipeline_fault3 $(BUILD) 3 'single error in a used TLB word is not reported'
+	MODEL_PART=1 $(CHECK) $(PIPELINE) lsu_pipeline_fault4 $(BUILD) 4 'lookup uses a TLB read that did not happen'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault5 $(BUILD) 5 'queue overflows'
+	MODEL_PART=3 $(CHECK) $(PIPELINE) lsu_pipeline_fault6 $(BUILD) 6 'operation dropped in two successive rounds'
+	MODEL_PART=4 $(CHECK) $(PIPELINE) lsu_pipeline_fault6_jittered $(BUILD) 6 'operation dropped in four successive rounds of jittered traffic'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault7 $(BUILD) 7 'first tie after the reset does not favor pipe 0'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault8 $(BUILD) 8 'marks become older once no older mark is left'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault9 $(BUILD) 9 'older generation gains a member while older marks remain'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault10 $(BUILD) 10 'report of lower rank wins a contest'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault11 $(BUILD) 11 'operation with an older mark loses more contests than the other pipe has operations'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault12 $(BUILD) 12 'every older mark is also a mark'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault13 $(BUILD) 13 'report leaves out of order'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault14 $(BUILD) 14 'every reported replay is queued or counted as dropped'
+	MODEL_PART=2 $(CHECK) $(PIPELINE) lsu_pipeline_fault15 $(BUILD) 15 'queue holds what was pushed and not popped'
 
 clean:
 	rm -rf $(BUILD)

@@ -16,12 +16,18 @@ if ! command -v rumur > /dev/null 2>&1; then
 fi
 mkdir -p "$build" || exit 1
 
-# Set the fault switch in a copy of the model
+# Set the fault switch in a copy of the model, and the part to explore if
+# MODEL_PART is given
 source=$build/$name.m
 log=$build/$name.log
-sed "s/^  FAULT: 0;/  FAULT: $fault;/" "$model" > "$source" || exit 1
+part=${MODEL_PART:-0}
+sed -e "s/^  FAULT: 0;/  FAULT: $fault;/" -e "s/^  PART: 0;/  PART: $part;/" "$model" > "$source" || exit 1
 if ! grep -q "^  FAULT: $fault;" "$source"; then
   echo "model: $name: FAULT switch not found in $model"
+  exit 1
+fi
+if [ "$part" != 0 ] && ! grep -q "^  PART: $part;" "$source"; then
+  echo "model: $name: PART switch not found in $model"
   exit 1
 fi
 

@@ -3,6 +3,26 @@
 const
   QUEUE: 4;
 
+  -- Operations per pipe in free traffic
+  IDS: 2;
+
+  -- Periodic traffic: operation k of a pipe reports at phase k of every
+  -- round of PERIOD cycles. In jittered traffic it may report up to LATE
+  -- cycles after its phase, the pipes have at most JITTER_PIPE0 and
+  -- JITTER_PIPE1 operations, and no operation may be dropped in more than
+  -- STREAK successive rounds. The messages of the round checks spell out
+  -- these numbers.
+  PERIOD: 4;
+  LATE: 2;
+  JITTER_PIPE0: 3;
+  JITTER_PIPE1: 2;
+  STREAK: 3;
+
+  -- Set PART to explore one part of the model: 1 the lookups, 2 the error
+  -- queue under free traffic, 3 under periodic traffic, 4 under jittered
+  -- traffic. 0 explores them all.
+  PART: 0;
+
   -- Set FAULT to a non-zero value to check one broken variant. Every
   -- variant must be reported as an error.
   --   1  no replay for C1 = W of a directory command: the RAM half is read
@@ -16,9 +36,17 @@ const
   --      the SRAM never made
   --   5  both reports enter the error queue when one entry is free: the
   --      queue overflows
-  --   6  pipe 0 always takes the one free entry: pipe 1 is dropped in two
-  --      contests in a row
+  --   6  the rule before the dropped marks: the favored pipe enters every
+  --      contest and the flag flips at each
   --   7  the reset favors pipe 1
+  --   8  marks never become older
+  --   9  marks become older in every cycle, even while older marks remain
+  --  10  the rank ignores the older generation
+  --  11  a report that enters keeps its mark
+  --  12  a cleared mark stays in the older generation
+  --  13  the pop takes the newest entry
+  --  14  a report dropped in a contest is not counted
+  --  15  the count misses the pop in a cycle in which both reports enter
   FAULT: 0;
 
 type
@@ -70,16 +98,34 @@ type
     class: class_t;
   end;
 
-  qentry_r: record
-    pipe: 0..1;
-    tag: 0..7;
+  pipe_t: 0..1;
+  op_t: 0..PERIOD-1;
+  mask_t: 0..(1 << PERIOD) - 1;
+
+  traffic_t: enum { LOOKUPS, FREE, PERIODIC, JITTERED };
+
+  -- What each pipe's C3 gives the queue in one cycle. QUIET stands for an
+  -- empty C3 and for a replay that is not reported, both of which leave the
+  -- marks alone.
+  event_t: enum { QUIET, REPORT, DONE, CROSSING };
+  offer_r: record
+    event: event_t;
+    op: op_t;
   end;
+  offers_t: array [pipe_t] of offer_r;
+
+  marks_t: array [pipe_t] of array [op_t] of boolean;
+
+  -- Covers reached inside a rule, so that a run of one part can count the
+  -- covers of the other parts as reached
+  goal_t: enum { DOUBLE_ERROR_MISS, OLDER_LOSES_TO_EACH, OLDER_OVER_NEWER, PIPE0_DROPPED,
+                 PIPE1_DROPPED_AT_POP, CROSSING_DROPPED, HELD_DROP, JITTER_STREAK };
 
 var
-  -- The error queue is checked from a start state of its own, with the
-  -- outcome of each pipe's C3 as a free input, so that the tables and the
-  -- queue do not multiply.
-  queue_only: boolean;
+  -- The error queue is checked from start states of its own, with the
+  -- outcome of each pipe's C3 as an input, so that the tables and the queue
+  -- do not multiply.
+  traffic: traffic_t;
 
   ready: boolean;
   unswept: boolean;
@@ -124,20 +170,29 @@ var
   end;
   late: array [4..6] of boolean;
 
-  -- error queue
+  -- error queue, each entry as the number of its push
   queue: record
     count: 0..QUEUE;
-    slot: array [0..QUEUE-1] of qentry_r;
+    slot: array [0..QUEUE-1] of 0..7;
   end;
-  favored: 0..1;
+  favored: pipe_t;
+  tied: boolean;
+  marked: marks_t;
+  older: marks_t;
+
+  -- free traffic only
   pushed: 0..7;
   popped: 0..7;
   dropped: 0..7;
   replays: 0..7;
+  losses: array [pipe_t] of array [0..IDS-1] of 0..IDS;
 
-  -- pipe dropped in the last contest for one free entry, undefined until the
-  -- first contest after the reset
-  loser: 0..1;
+  -- periodic and jittered traffic only
+  phase: op_t;
+  present: marks_t;
+  waiting: marks_t;
+  held: boolean;
+  streak: array [pipe_t] of array [op_t] of 0..STREAK;
 
 -- Frame fields
 
@@ -399,6 +454,40 @@ begin
   return c != NONE & c != NOT_READY & c != FILL_COLLISION;
 end;
 
+-- Covers by part
+
+function goal_part(goal: goal_t): 1..4;
+begin
+  switch goal
+  case DOUBLE_ERROR_MISS: return 1;
+  case HELD_DROP: return 3;
+  case JITTER_STREAK: return 4;
+  else return 2;
+  end;
+end;
+
+procedure reach(goal: goal_t);
+begin
+  switch goal
+  case DOUBLE_ERROR_MISS:
+    cover "double error clears the valid bit of a valid entry, lookup misses" true;
+  case OLDER_LOSES_TO_EACH:
+    cover "operation with an older mark loses a contest to each operation of the other pipe" true;
+  case OLDER_OVER_NEWER:
+    cover "older mark enters over a newer mark" true;
+  case PIPE0_DROPPED:
+    cover "pipe 0 dropped for pipe 1 in a contest" true;
+  case PIPE1_DROPPED_AT_POP:
+    cover "pipe 1 dropped while the pop frees an entry" true;
+  case CROSSING_DROPPED:
+    cover "CROSSING report dropped" true;
+  case HELD_DROP:
+    cover "operation dropped while err_ready is held high" true;
+  case JITTER_STREAK:
+    cover "operation dropped in three successive rounds of jittered traffic" true;
+  end;
+end;
+
 -- Checks of the lookup rules on the tables at the start of C1
 
 function tlb_level(c: cause_t): boolean;
@@ -443,7 +532,7 @@ begin
     tlb[w].valid := was;
     assert r = hidden "double error in the valid bit is not read as an invalid entry";
     if r.cause = TLB_MISS then
-      cover "double error clears the valid bit of a valid entry, lookup misses" true;
+      reach(DOUBLE_ERROR_MISS);
     end;
   case TAG_VALID_SINGLE, WORD_SINGLE:
     assert r.cause = TLB_ECC_SINGLE "single error in a used TLB word is not reported";
@@ -461,12 +550,37 @@ begin
   end;
 end;
 
+function bit(mask: mask_t; k: op_t): boolean;
+begin
+  return ((mask >> k) & 1) = 1;
+end;
+
+function members(mask: mask_t): 0..PERIOD;
+var
+  n: 0..PERIOD;
+begin
+  n := 0;
+  for k: op_t do
+    if bit(mask, k) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- Start after the core reset: TLB not yet swept, directory state cleared
 
-ruleset mode: boolean do
+ruleset kind: traffic_t; arrangement0: mask_t; arrangement1: mask_t do
 startstate "reset"
 begin
-  queue_only := mode;
+  -- a run of one part ignores the traffic named by the ruleset
+  switch PART
+  case 1: traffic := LOOKUPS;
+  case 2: traffic := FREE;
+  case 3: traffic := PERIODIC;
+  case 4: traffic := JITTERED;
+  else traffic := kind;
+  end;
   ready := false;
   unswept := true;
   for w: tway_t do
@@ -495,14 +609,54 @@ begin
   for k: 4..6 do
     late[k] := false;
   end;
+
   queue.count := 0;
   undefine queue.slot;
   favored := (FAULT = 7) ? 1 : 0;
-  undefine loser;
+  tied := false;
   pushed := 0;
   popped := 0;
   dropped := 0;
   replays := 0;
+  for p: pipe_t do
+    for k: 0..IDS-1 do
+      losses[p][k] := 0;
+    end;
+    for k: op_t do
+      marked[p][k] := false;
+      older[p][k] := false;
+      streak[p][k] := 0;
+    end;
+  end;
+
+  -- place the operations of periodic traffic, one per phase and pipe
+  phase := 0;
+  held := false;
+  for k: op_t do
+    present[0][k] := (traffic = PERIODIC | traffic = JITTERED) & bit(arrangement0, k);
+    present[1][k] := (traffic = PERIODIC | traffic = JITTERED) & bit(arrangement1, k);
+  end;
+  if traffic = JITTERED
+     & (members(arrangement0) > JITTER_PIPE0 | members(arrangement1) > JITTER_PIPE1) then
+    -- leave out larger arrangements by folding them into the idle one
+    for p: pipe_t do
+      for k: op_t do
+        present[p][k] := false;
+      end;
+    end;
+  end;
+  for p: pipe_t do
+    for k: op_t do
+      waiting[p][k] := present[p][k] & k = 0;
+    end;
+  end;
+
+  -- count the covers of the parts that this run leaves out as reached
+  for goal: goal_t do
+    if PART != 0 & PART != goal_part(goal) then
+      reach(goal);
+    end;
+  end;
 end;
 end;
 
@@ -510,7 +664,7 @@ end;
 
 ruleset choice: choice_t; issue: boolean do
 rule "cycle"
-  !queue_only
+  traffic = LOOKUPS
   & (choice != 0 -> ready)
   & (injects(choice) -> fault.kind = NO_FAULT & fill.inject = NO_FAULT)
   & (issue -> !(c1.valid | c2.valid | c3.valid | late[4] | late[5] | late[6]))
@@ -685,93 +839,306 @@ end;
 
 -- Error queue of both pipes, one clock cycle
 
-ruleset report0: boolean; report1: boolean; err_ready: boolean do
-rule "queue cycle"
-  queue_only
-==>
+function mark_rank(p: pipe_t; id: op_t): 0..2;
+begin
+  return older[p][id] ? 2 : (marked[p][id] ? 1 : 0);
+end;
+
+procedure queue_cycle(offer: offers_t; err_ready: boolean);
 var
   free: 0..QUEUE;
   n: 0..QUEUE;
-  drops: 0..2;
+  id: op_t;
+  reporting: array [pipe_t] of boolean;
+  rank: array [pipe_t] of 0..2;
   contest: boolean;
-  enter: array [0..1] of boolean;
+  tie: boolean;
+  winner: pipe_t;
+  loser: pipe_t;
+  lost: op_t;
+  enter: array [pipe_t] of boolean;
+  drop: array [pipe_t] of boolean;
+  popping: boolean;
+  before: marks_t;
+  remain: boolean;
 begin
   free := QUEUE - queue.count;
   n := queue.count;
 
-  -- judge free space before the pop
-  contest := report0 & report1 & free = 1 & FAULT != 5;
-  enter[0] := report0 & free >= 1 & !(contest & favored = 1);
-  enter[1] := report1 & free >= 1 & !(contest & favored = 0);
-  drops := ((report0 & !enter[0]) ? 1 : 0) + ((report1 & !enter[1]) ? 1 : 0);
+  -- rank each report by the marks of its pipe and id
+  for p: pipe_t do
+    id := offer[p].op;
+    reporting[p] := offer[p].event = REPORT | offer[p].event = CROSSING;
+    rank[p] := mark_rank(p, id);
+    if FAULT = 6 then
+      rank[p] := 0;
+    elsif FAULT = 10 & rank[p] = 2 then
+      rank[p] := 1;
+    end;
+  end;
 
-  -- check the contest, then favor the other pipe
+  -- judge free space before the pop
+  contest := reporting[0] & reporting[1] & free = 1 & FAULT != 5;
+  tie := rank[0] = rank[1];
+  if tie then
+    winner := favored;
+  elsif rank[0] > rank[1] then
+    winner := 0;
+  else
+    winner := 1;
+  end;
+  loser := 1 - winner;
+  lost := offer[loser].op;
+  for p: pipe_t do
+    enter[p] := reporting[p] & free >= 1 & !(contest & p = loser);
+    drop[p] := reporting[p] & !enter[p];
+  end;
+
   if contest then
-    if isundefined(loser) then
-      assert enter[0] "first contest after the reset does not favor pipe 0";
-    else
-      assert enter[loser] "pipe dropped in the last contest is dropped again";
+    -- favor the other pipe after a tie
+    if tie then
+      if traffic = FREE & !tied then
+        assert winner = 0 "first tie after the reset does not favor pipe 0";
+        tied := true;
+      end;
+      favored := loser;
     end;
-    loser := enter[0] ? 1 : 0;
-    if FAULT != 6 then
-      favored := 1 - favored;
+
+    -- check the ranks on free traffic
+    if traffic = FREE then
+      assert mark_rank(winner, offer[winner].op) >= mark_rank(loser, lost)
+        "report of lower rank wins a contest";
+      if older[loser][lost] then
+        assert losses[loser][lost] < IDS
+          "operation with an older mark loses more contests than the other pipe has operations";
+        losses[loser][lost] := losses[loser][lost] + 1;
+        if losses[loser][lost] = IDS then
+          reach(OLDER_LOSES_TO_EACH);
+        end;
+      end;
+      if rank[winner] = 2 & rank[loser] = 1 then
+        reach(OLDER_OVER_NEWER);
+      end;
     end;
+
     if !enter[0] then
-      cover "pipe 0 dropped for pipe 1 in a contest" true;
+      reach(PIPE0_DROPPED);
     end;
     if !enter[1] & err_ready then
-      cover "pipe 1 dropped while the pop frees an entry" true;
+      reach(PIPE1_DROPPED_AT_POP);
+    end;
+  end;
+
+  -- count the successive rounds in which each operation is dropped
+  if held then
+    for p: pipe_t do
+      id := offer[p].op;
+      if enter[p] then
+        streak[p][id] := 0;
+      elsif drop[p] & traffic = PERIODIC then
+        assert streak[p][id] = 0 "operation dropped in two successive rounds";
+        streak[p][id] := 1;
+        reach(HELD_DROP);
+      elsif drop[p] & traffic = JITTERED then
+        assert streak[p][id] < STREAK "operation dropped in four successive rounds of jittered traffic";
+        streak[p][id] := streak[p][id] + 1;
+        if streak[p][id] = STREAK then
+          reach(JITTER_STREAK);
+        end;
+      end;
     end;
   end;
 
   -- pop the head
-  if err_ready & n > 0 then
-    assert queue.slot[0].tag = popped "report leaves out of order";
-    popped := (popped + 1) % 8;
-    for i: 0..QUEUE-2 do
-      if i + 1 < n then
-        queue.slot[i] := queue.slot[i + 1];
+  popping := err_ready & n > 0;
+  if popping then
+    if traffic = FREE then
+      assert queue.slot[FAULT = 13 ? n - 1 : 0] = popped "report leaves out of order";
+      popped := (popped + 1) % 8;
+      if FAULT != 13 then
+        for i: 0..QUEUE-2 do
+          if i + 1 < n then
+            queue.slot[i] := queue.slot[i + 1];
+          end;
+        end;
       end;
+      undefine queue.slot[n - 1];
     end;
     n := n - 1;
-    undefine queue.slot[n];
   end;
 
   -- append pipe 0's report ahead of pipe 1's
-  for p: 0..1 do
+  for p: pipe_t do
     if enter[p] then
       assert n < QUEUE "queue overflows";
-      queue.slot[n].pipe := p;
-      queue.slot[n].tag := pushed;
-      pushed := (pushed + 1) % 8;
+      if traffic = FREE then
+        queue.slot[n] := pushed;
+        pushed := (pushed + 1) % 8;
+      end;
       n := n + 1;
     end;
   end;
-
   queue.count := n;
-  dropped := (dropped + drops) % 8;
-  replays := (replays + (report0 ? 1 : 0) + (report1 ? 1 : 0)) % 8;
+  if FAULT = 15 & popping & enter[0] & enter[1] then
+    queue.count := n + 1;
+  end;
+  if traffic = FREE & !(FAULT = 14 & contest) then
+    dropped := (dropped + (drop[0] ? 1 : 0) + (drop[1] ? 1 : 0)) % 8;
+  end;
+  if traffic = FREE then
+    replays := (replays + (reporting[0] ? 1 : 0) + (reporting[1] ? 1 : 0)) % 8;
+  end;
+
+  -- set and clear the marks
+  for p: pipe_t do
+    id := offer[p].op;
+    if drop[p] & offer[p].event = REPORT then
+      marked[p][id] := true;
+    end;
+    if drop[p] & offer[p].event = CROSSING then
+      reach(CROSSING_DROPPED);
+    end;
+    if enter[p] & FAULT != 11 | offer[p].event = DONE | offer[p].event = CROSSING then
+      marked[p][id] := false;
+      if traffic = FREE then
+        losses[p][id] := 0;
+      end;
+    end;
+  end;
+
+  -- promote every mark once no older mark is left
+  before := older;
+  remain := false;
+  for p: pipe_t do
+    for k: op_t do
+      older[p][k] := older[p][k] & (marked[p][k] | FAULT = 12);
+      remain := remain | older[p][k];
+    end;
+  end;
+  if !remain & FAULT != 8 | FAULT = 9 then
+    older := marked;
+  end;
+  if remain then
+    assert forall p: pipe_t do forall k: op_t do older[p][k] -> before[p][k] end end
+      "older generation gains a member while older marks remain";
+  end;
+end;
+
+-- Free traffic: any event of two operations per pipe in every cycle
+
+ruleset event0: event_t; id0: 0..IDS-1; event1: event_t; id1: 0..IDS-1; err_ready: boolean do
+rule "free queue cycle"
+  traffic = FREE
+  & (event0 = QUIET -> id0 = 0)
+  & (event1 = QUIET -> id1 = 0)
+==>
+var
+  offer: offers_t;
+begin
+  offer[0].event := event0;
+  offer[0].op := id0;
+  offer[1].event := event1;
+  offer[1].op := id1;
+  queue_cycle(offer, err_ready);
 end;
 end;
+
+-- Periodic traffic: every operation reports once a round
+
+-- operation that reached its phase the given number of cycles ago
+function behind(cycles: 0..LATE): op_t;
+begin
+  return (phase + PERIOD - cycles) % PERIOD;
+end;
+
+function last_chance(): 0..LATE;
+begin
+  return traffic = JITTERED ? LATE : 0;
+end;
+
+-- A choice up to LATE reports the waiting operation whose phase was that
+-- many cycles ago, and LATE + 1 reports nothing. The operation at its last
+-- chance must report.
+function may_report(p: pipe_t; choice: 0..LATE+1): boolean;
+begin
+  if choice > last_chance() then
+    return choice = LATE + 1 & !waiting[p][behind(last_chance())];
+  end;
+  return waiting[p][behind(choice)]
+         & (choice = last_chance() | !waiting[p][behind(last_chance())]);
+end;
+
+-- Consumer 0 holds err_ready low, 1 raises it, and 2 raises it for the rest
+-- of the run.
+ruleset choice0: 0..LATE+1; choice1: 0..LATE+1; consumer: 0..2 do
+rule "periodic queue cycle"
+  (traffic = PERIODIC | traffic = JITTERED)
+  & may_report(0, choice0) & may_report(1, choice1)
+  & (held -> consumer = 2)
+==>
+var
+  offer: offers_t;
+begin
+  for p: pipe_t do
+    offer[p].event := QUIET;
+    offer[p].op := 0;
+  end;
+  if choice0 <= LATE then
+    offer[0].event := REPORT;
+    offer[0].op := behind(choice0);
+  end;
+  if choice1 <= LATE then
+    offer[1].event := REPORT;
+    offer[1].op := behind(choice1);
+  end;
+  for p: pipe_t do
+    if offer[p].event = REPORT then
+      waiting[p][offer[p].op] := false;
+    end;
+  end;
+
+  queue_cycle(offer, consumer != 0);
+  held := consumer = 2;
+
+  -- start the next phase
+  phase := (phase + 1) % PERIOD;
+  for p: pipe_t do
+    if present[p][phase] then
+      waiting[p][phase] := true;
+    end;
+  end;
+end;
+end;
+
+-- Queue invariants. Each tests the traffic first, because the lookups run
+-- evaluates every invariant in every state.
 
 invariant "every reported replay is queued or counted as dropped"
-  (pushed + dropped) % 8 = replays;
+  traffic != FREE | (pushed + dropped) % 8 = replays;
 
 invariant "queue holds what was pushed and not popped"
-  (popped + queue.count) % 8 = pushed;
+  traffic != FREE | (popped + queue.count) % 8 = pushed;
+
+invariant "every older mark is also a mark"
+  traffic = LOOKUPS | forall p: pipe_t do forall k: op_t do older[p][k] -> marked[p][k] end end;
+
+invariant "marks become older once no older mark is left"
+  traffic = LOOKUPS
+  | (exists p: pipe_t do exists k: op_t do older[p][k] end end)
+  | !(exists p: pipe_t do exists k: op_t do marked[p][k] end end);
 
 cover "lookup with C1 = W of a TLB command"
-  c2.valid & !c2.early & c2.tlb_lost;
+  PART > 1 | c2.valid & !c2.early & c2.tlb_lost;
 
 cover "hit with C1 = W - 2 of a directory command sends its access in W"
-  c3.valid & c3.result.cause = NONE
+  PART > 1 | c3.valid & c3.result.cause = NONE
   & ((fill.command = DIR_WRITE | fill.command = DIR_INVALIDATE) & fill.set = 0
      | fill.command = DIR_INVALIDATE_ALL);
 
 cover "hit whose TLB entry changes before its dca access"
-  c3.valid & c3.result.cause = NONE
+  PART > 1 | c3.valid & c3.result.cause = NONE
   & !(tlb[c3.result.tway].valid & tlb[c3.result.tway].match
       & tlb[c3.result.tway].frame = c3.result.frame);
 
 cover "fill to the other directory set beside a lookup"
-  c2.valid & !c2.early & fill.set = 1 & fill.command != NO_COMMAND;
+  PART > 1 | c2.valid & !c2.early & fill.set = 1 & fill.command != NO_COMMAND;
