@@ -399,7 +399,8 @@ proc encode {net tokens} {
 # to the kept wires (8 corner spacing markers in a development run, each between a patch and a kept
 # wire). The stage checks the changed nets' surroundings with every net regular, and stretches each
 # such patch across the short side of its marker, so that it faces the neighbour at line spacing,
-# until the check is clean.
+# until the check is clean. A marker at a via's landing, with no patch there, gets a patch over the
+# landing that is stretched the same way.
 if {[catch {exec openroad -exit -no_init -threads $threads $flow_dir/byte_eco_route.tcl \
     > $build_dir/logs/byte_eco_route.log 2>@1}]} {
   fail "the routing session failed, see logs/byte_eco_route.log"
@@ -409,6 +410,19 @@ if {[catch {exec python3 $flow_dir/def_nets.py routing $build_dir/eco_routed.def
   fail $message
 }
 set dbu [$block getDbUnitsPerMicron]
+
+# List each via's metal shapes, for patches over a via landing
+set handle [open $build_dir/eco_vias.txt w]
+foreach via [[ord::get_db_tech] getVias] {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      puts $handle [join [list [$via getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] " "]
+    }
+  }
+}
+close $handle
+
 for {set round 1} {1} {incr round} {
   foreach net $changed_nets {
     if {[$net getWire] ne "NULL"} {
@@ -486,7 +500,7 @@ for {set round 1} {1} {incr round} {
   }
   close $handle
   if {[catch {exec python3 $flow_dir/def_nets.py widen $build_dir/eco_routing.txt $build_dir/eco_markers.txt \
-      $build_dir/eco_routing_widened.txt} message]} {
+      $build_dir/eco_routing_widened.txt $build_dir/eco_vias.txt} message]} {
     fail $message
   }
   foreach line [split $message \n] {

@@ -106,14 +106,37 @@ def read_routing(path):
     return nets
 
 
-def widen(routing_path, markers_path, out_path):
-    """Stretch the patch of each marker's net across the marker's short side, so that the patch and
-    the neighbour face each other at line spacing instead of meeting corner to corner.
+def via_landings(tokens, layer, via_shapes):
+    """Yield (x, y, rect) for each via of a net's routing that has a shape on the layer."""
+    for path in re.split(r"\bNEW ", tokens):
+        path = re.sub(r"RECT \([^)]*\)", "", path)
+        x = y = None
+        for match in re.finditer(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)|(\S+)", path):
+            if match.group(1) is not None:
+                x = x if match.group(1) == "*" else int(match.group(1))
+                y = y if match.group(2) == "*" else int(match.group(2))
+            elif (match.group(3), layer) in via_shapes and x is not None:
+                a, b, c, d = via_shapes[(match.group(3), layer)]
+                yield x, y, [x + a, y + b, x + c, y + d]
 
-    Each marker line: net layer x1 y1 x2 y2, in database units.
+
+def widen(routing_path, markers_path, out_path, vias_path=None):
+    """Stretch the patch of each marker's net across the marker's short side, so that the patch and
+    the neighbour face each other at line spacing instead of meeting corner to corner. Where no patch
+    meets the marker but one via landing does, a patch over the landing is added and stretched.
+
+    Each marker line: net layer x1 y1 x2 y2, in database units. Each line of VIAS: via layer x1 y1 x2
+    y2, the via's shape on that layer relative to its origin.
     """
     nets = read_routing(routing_path)
     patch = re.compile(r"(\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \))")
+    via_shapes = {}
+    if vias_path:
+        with open(vias_path) as handle:
+            for line in handle:
+                if line.strip():
+                    via, via_layer, *numbers = line.split()
+                    via_shapes[(via, via_layer)] = tuple(map(int, numbers))
     with open(markers_path) as handle:
         markers = [line.split() for line in handle if line.strip()]
     for name, layer, *box in markers:
@@ -131,6 +154,17 @@ def widen(routing_path, markers_path, out_path):
                 rect = [px + int(a), py + int(b), px + int(c), py + int(d)]
                 if rect[0] <= x2 and rect[2] >= x1 and rect[1] <= y2 and rect[3] >= y1:
                     found.append((index, text, px, py, rect))
+
+        # Add a patch over a via landing that meets the marker
+        if not found:
+            landings = {(px, py): rect for px, py, rect in via_landings(nets[name], layer, via_shapes)
+                        if rect[0] <= x2 and rect[2] >= x1 and rect[1] <= y2 and rect[3] >= y1}
+            if len(landings) == 1:
+                (px, py), rect = landings.popitem()
+                text = f"( {px} {py} ) RECT ( {rect[0] - px} {rect[1] - py} {rect[2] - px} {rect[3] - py} )"
+                paths.append(f" NEW {layer} {text}")
+                found.append((len(paths) - 1, text, px, py, rect))
+                print(f"def_nets: {name} {layer}: patch added over the via at ( {px} {py} )")
         if len(found) != 1:
             fail(f"{len(found)} patches of {name} on {layer} touch the marker at {x1} {y1} {x2} {y2}, 1 expected")
         index, text, px, py, rect = found[0]
@@ -189,9 +223,9 @@ if __name__ == "__main__":
     elif command == "cover" and len(arguments) >= 6 and (len(arguments) - 1) % 5 == 0:
         boxes = [(arguments[i], *map(int, arguments[i + 1:i + 5])) for i in range(1, len(arguments), 5)]
         cover(arguments[0], boxes)
-    elif command == "widen" and len(arguments) == 3:
+    elif command == "widen" and len(arguments) in (3, 4):
         widen(*arguments)
     elif command == "compare" and len(arguments) == 4:
         sys.exit(compare(*arguments))
     else:
-        fail("usage: def_nets.py patches DEF OUT | routing DEF NAMES OUT | widen ROUTING MARKERS OUT | compare START FINAL ROUTING NAMES | cover DEF NAME X1 Y1 X2 Y2 ...")
+        fail("usage: def_nets.py patches DEF OUT | routing DEF NAMES OUT | widen ROUTING MARKERS OUT [VIAS] | compare START FINAL ROUTING NAMES | cover DEF NAME X1 Y1 X2 Y2 ...")
