@@ -154,7 +154,8 @@ corner spacing of M2 and M3 (20 nm) to the special shapes, so the check
 finds patches that meet a kept wire corner to corner. The stage stretches
 each such patch across the short side of its marker, so that the patch
 faces the neighbour at the line spacing of 18 nm, and checks again, for at
-most four rounds. It then checks that every changed net carries the wires
+most four rounds. Where a marker meets a via's landing and no patch, a patch
+over the landing is added first and stretched the same way. It then checks that every changed net carries the wires
 that were copied in and every other net its start wires, and that no cell
 changed master, place or orientation, and writes ``6_final.odb``, ``.v``,
 ``.def`` and ``.spef``.
@@ -247,11 +248,13 @@ to ``build/lsu_byte_eco``.
 Results
 =======
 
-The ``make signoff`` of commit b76e42f, on the layout of the current RTL,
-gave ``SIGNOFF PASS lsu_byte_eco``. The figures below come from that run
-(the run record *Rebuild with the corrected queue and register-port
-handshake*). On the earlier layout the same change is in the run record
-*Release 1.1*.
+The ``make signoff`` of commit 9150133 stopped in this level's stage on the
+layout of the current RTL, and the level's targets of ``make signoff``, run
+again in the same build folder with the stage of commit 0403932, gave
+``SIGNOFF PASS lsu_byte_eco``. The figures below come from that run (the
+run record *Rebuild with dropped marks in the error queue*). On earlier
+layouts the same change is in the run records *Release 1.1* and *Rebuild
+with the corrected queue and register-port handshake*.
 
 .. list-table::
    :header-rows: 1
@@ -260,22 +263,22 @@ handshake*). On the earlier layout the same change is in the run record
    * - Item
      - Result
    * - Cells rewired
-     - 14 (0.032%), 0 added, removed, moved or resized
+     - 14 (0.030%), 0 added, removed, moved or resized
    * - Nets routed again
      - 22, every other net's routing unchanged
    * - Layers changed
-     - M1 to M6, V1 to V5
+     - M1 to M7, V1 to V6
    * - Sign path, setup at SS
-     - +138.0 ps (pipe 0), +132.2 ps (pipe 1), from +247.9 and +266.5 ps
+     - +65.9 ps (pipe 0), +109.4 ps (pipe 1), from +176.6 and +233.0 ps
    * - Extend flag, setup at SS
-     - +704.9 ps (pipe 0), +793.7 ps (pipe 1)
+     - +801.1 ps (pipe 0), +777.3 ps (pipe 1)
    * - Hold of the changed paths at FF
-     - +58.0 ps at least
+     - +73.2 ps at least
    * - Worst slack of the design
-     - setup at SS +22.1 ps, hold at FF +13.1 ps (sign-off)
+     - setup at SS +17.1 ps, hold at FF +12.7 ps (sign-off)
    * - Register comparison
      - equal to the synthesized patched netlist
    * - Testbench
-     - 13 of 13 runs pass on the patched RTL; 11 of 13 fail on the RTL of
-       ``lsu_eco``, ``byte_sign`` among them (``ecc`` and
-       ``report_starve`` pass)
+     - 15 of 15 runs pass on the patched RTL; 11 of 15 fail on the RTL of
+       ``lsu_eco``, ``byte_sign`` among them (``ecc``, ``report_starve``
+       and both ``report_phases`` runs pass)

@@ -204,10 +204,10 @@ Results
 
 The figures of the placed and globally routed copies come from development
 copies. The last row is the ECO level of the ``make signoff`` of commit
-b76e42f, on the layout of the current RTL (the run record *Rebuild with the
-corrected queue and register-port handshake*); the row above it is the same
-level on the earlier layout (``make signoff`` of c6f347f). The testbench
-rows are of commit b76e42f.
+9150133, on the layout of the current RTL (the run record *Rebuild with
+dropped marks in the error queue*); the row above it is the same level on
+an earlier layout (``make signoff`` of c6f347f). The testbench rows are of
+commit 9150133.
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +216,11 @@ rows are of commit b76e42f.
    * - Run
      - Result
    * - ``make eco-bench``
-     - 12 of 12 runs pass on the patched RTL.
+     - 14 of 14 runs pass on the patched RTL.
    * - ``make eco-bench-frozen``
-     - 10 of 12 runs fail on the frozen RTL, each on ``resP_parity`` of a
-       sign-extended negative load. The ``ecc`` and ``report_starve`` runs
-       pass.
+     - 10 of 14 runs fail on the frozen RTL, each on ``resP_parity`` of a
+       sign-extended negative load. The ``ecc``, ``report_starve`` and both
+       ``report_phases`` runs pass.
    * - ``signoff`` lock, design, bench
      - Pass.
    * - Changed registers
@@ -250,17 +250,17 @@ rows are of commit b76e42f.
        before and after. Slack at the changed registers is at least
        +177.0 ps (setup) and +72.9 ps (hold). The Vt swap had nothing to
        do.
-   * - Signed-off routed database, the ``make signoff`` of b76e42f
-     - 20 added, 14 changed, 0.077% of 43,925 cells without fill and
-       taps (0.013% of 258,741 instances). Detailed routing of the touched
-       and trunk nets left 0 violations; the sign-off command counts 46
+   * - Signed-off routed database, the ``make signoff`` of 9150133
+     - 20 added, 14 changed, 0.074% of 45,952 cells without fill and
+       taps (0.013% of 252,461 instances). Detailed routing of the touched
+       and trunk nets left 0 violations; the sign-off command counts 43
        rerouted nets. Extracted, through a SPEF per corner: worst setup
-       slack at SS +24.7 ps before and +26.4 ps after, worst hold slack at
-       FF +13.0 ps before and +13.1 ps after; the sign-off run reads
-       +22.3 ps and +13.1 ps. The Vt swap had nothing to do.
+       slack at SS +14.2 ps before and +13.8 ps after, worst hold slack at
+       FF +12.7 ps before and after; the sign-off run reads +17.9 ps and
+       +12.7 ps. The Vt swap had nothing to do.
 
 The sign-off verdict of ``lsu_eco`` and the figures of its own checks are
 in the run records *Clock targets met, and an ECO that keeps the wires*,
 *Whole make signoff of the wire-keeping ECO*, *Closure under the frozen
-outline* and, for the current layout, *Rebuild with the corrected queue
-and register-port handshake*.
+outline* and, for the current layout, *Rebuild with dropped marks in the
+error queue*.

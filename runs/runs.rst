@@ -270,3 +270,23 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 43,889 lsu, 43,909 lsu_eco and lsu_byte_eco
      - 7,006 lsu, 7,009 lsu_eco and lsu_byte_eco
+   * - Dropped marks in the error queue: make gds in a fresh clone, then make signoff of the commit named, all three levels (runs/019)
+     - 69152e3 (to GDS), 9150133
+     - GDS, own checks at all three levels, SIGNOFF PASS for lsu (28 checks), lsu_eco (29) and lsu_byte_eco (29; its targets run again after the stage was mended at 0403932), goals judged
+     - +19.8 lsu, +17.9 lsu_eco, +17.1 lsu_byte_eco (sign-off)
+     - 0
+     - +12.7 lsu, +12.7 lsu_eco, +12.7 lsu_byte_eco at FF, both modes (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 45,916 lsu, 45,936 lsu_eco and lsu_byte_eco
+     - 7,256 lsu, 7,258 lsu_eco and lsu_byte_eco
+   * - Release 1.3 bars on the databases of the row above: signoff run --release at three levels, make handoff eco-handoff byte-eco-handoff (runs/019)
+     - 9150133 (lsu, lsu_eco), 0403932 (lsu_byte_eco)
+     - SIGNOFF PASS for lsu (29 checks), lsu_eco (30) and lsu_byte_eco (30) with --release; every hand-off view of the three levels
+     - +19.8 lsu, +17.9 lsu_eco, +17.1 lsu_byte_eco (sign-off)
+     - 0
+     - +12.7 lsu, +12.7 lsu_eco and lsu_byte_eco at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 45,916 lsu, 45,936 lsu_eco and lsu_byte_eco
+     - 7,256 lsu, 7,258 lsu_eco and lsu_byte_eco

@@ -17,78 +17,80 @@ in ASAP7 at 900 MHz with 16 SRAM macros (8 x fakeram7_128x64 for the TLBs,
 
 Three levels are signed off: the block `lsu`, its extension parity ECO
 `lsu_eco`, and the metal-only byte sign-extension ECO `lsu_byte_eco` on top
-of it. They were laid out anew after three corrections of the RTL (the
-error queue's turns between the pipes, the register-port field load, and
-the register handshake through a core reset). `make signoff` of commit
-b76e42f, in a clone beside the checkout whose build folder `make gds` of
-fc41505 had filled from empty (the commits between change no stage input),
-gave **`SIGNOFF PASS lsu`** (28 checks), **`SIGNOFF PASS lsu_eco`** (29) and
-**`SIGNOFF PASS lsu_byte_eco`** (29), with the project's own checks and their planted
-faults passing at every level. A second clone, from an empty build folder,
-gave the same `lsu` and `lsu_eco` DEF files (`make signoff` of 57be660,
-stopped after the `lsu_eco` stage). The record
-[Rebuild with the corrected queue and register-port handshake](runs/018_rtl_corrections.rst)
+of it. They were laid out anew after the error queue's choice between the
+pipes' reports was changed to rank each report by the dropped marks of its
+operation. `make gds` of commit 69152e3 filled an empty build folder in a
+clone beside the checkout, and `make signoff` of commit 9150133 in the same
+folder (the commits between change no input of a layout stage) gave
+**`SIGNOFF PASS lsu`** (28 checks) and **`SIGNOFF PASS lsu_eco`** (29), with
+the project's own checks and their planted faults passing at both levels.
+Its byte sign ECO stage stopped at a rule marker that it could not repair;
+with the stage mended (0403932), the byte level's targets of `make signoff`,
+run again in the same folder, gave **`SIGNOFF PASS lsu_byte_eco`**
+(29) and its own checks passed. The record
+[Rebuild with dropped marks in the error queue](runs/019_queue_marks.rst)
 gives these runs, and every figure below comes from them unless its row
 names another run.
 Open: nothing in `signoff/pending`. Estimates and limits of what was
 checked: SRAM paths, power and IR drop rest on the macros' typical-only
 views and stated power; the kit has no antenna rules and no LVS deck; DRC
 judges the sample that the sign-off command draws; two mutants survive that
-no interface-legal stimulus tells apart. CI (`.ci/run`) passed on clean
-clones of 57be660, b76e42f and 608d5ab (10 passed, 0 failed), with an empty
-HOME; the commits after 608d5ab change records and documents only.
+no interface-legal stimulus tells apart; setup repair left one run of 39
+buffers on a scan link (see the record). CI (`.ci/run`) passed on clean
+clones of eed999e and 0403932 (10 passed, 0 failed each), with an empty
+HOME; the commits after 0403932 change records and documents only.
 
 ## Releases
 
-Release 1.2 is commit f72a6e2, which adds the record
-[Rebuild with the corrected queue and register-port handshake](runs/018_rtl_corrections.rst)
-to the runs of commit b76e42f. It corrects three faults of the RTL: with
-one free entry in the error queue and a report from each pipe, the pipes
-now take turns instead of pipe 0 always entering, so neither pipe's reports
-can be shut out (*Erromango-LSU interface*, section Queue full); the
-register-port bridge loads the request fields whenever it raises the
-request level, also at an edge that a register-port reset races; and a core
-reset keeps a raised register acknowledge and its read data until the
-request level is seen low. The layout was built anew from the corrected
-RTL. Both ECOs' scripts and patches run on it, the byte sign ECO stage now
-finding its start cells behind the hold repair's buffers, so no ECO script
-or patch is left unused. On the databases of the `make signoff` of b76e42f,
-`signoff run ... --release` gave **`SIGNOFF PASS`** at all three levels (29
-checks for `lsu`, 30 for `lsu_eco` and 30 for `lsu_byte_eco`), and `make
-handoff eco-handoff byte-eco-handoff` wrote every view
+Release 1.3 is the commit that adds the record
+[Rebuild with dropped marks in the error queue](runs/019_queue_marks.rst)
+to the runs of commits 9150133 and 0403932 (the byte level). With one free entry in the error queue and a
+report from each pipe, the report whose operation was dropped before now
+enters, by marks of each pipe and id in two generations, where release 1.2
+let the pipes take turns and could drop the same two operations in every
+round of replays (*Erromango-LSU interface*, section Queue full). The
+interface again allows `rp_clk` to run or stop during a core reset, once
+the power-up rule has been met (section Resets). The layout was built anew
+from the new RTL. Both ECOs' scripts and patches run on it, so none is left
+unused. On the databases of those runs, `signoff run ... --release` gave **`SIGNOFF PASS`** at all three levels (29
+checks for `lsu`, 30 for `lsu_eco` and 30 for `lsu_byte_eco`), and
+`make handoff eco-handoff byte-eco-handoff` wrote every view
 ([hand-off note](doc/handoff.rst)).
 
-Release 1.1 is commit cb583ba ([Release 1.1](runs/017_release_1_1.rst)),
+Release 1.2 is commit f72a6e2
+([Rebuild with the corrected queue and register-port handshake](runs/018_rtl_corrections.rst)),
+release 1.1 is commit cb583ba ([Release 1.1](runs/017_release_1_1.rst)),
 and release 1.0 is commit e0ca334 ([Release 1.0](runs/015_release.rst)).
-Both carry the three RTL faults that release 1.2 corrects. Only the main
-branch lands, so releases are named by commit, not by tag.
+Release 1.2 carries the queue fault that release 1.3 corrects, and releases
+1.0 and 1.1 carry the three faults that release 1.2 corrects. Only the main branch lands, so releases are named by commit, not
+by tag.
 
 ## Targets
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock `clk` | 1,111 ps at SS, 33 ps setup and 8 ps hold uncertainty, 5% derate | func: +20.9 ps setup at SS, +13.0 ps hold at FF; shift: +5.30 ns setup, +13.0 ps hold (`lsu`) |
-| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +13.0 ps (`lsu`), +13.1 ps (`lsu_eco`), +13.1 ps (`lsu_byte_eco`) |
-| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,622 ps setup at SS, +18.0 ps hold at FF; crossings bounded to 1,111 ps keep +441 ps (path tables of the `lsu` sign-off database in the record) |
+| Core clock `clk` | 1,111 ps at SS, 33 ps setup and 8 ps hold uncertainty, 5% derate | func: +19.8 ps setup at SS, +12.7 ps hold at FF; shift: +5.30 ns setup, +12.7 ps hold (`lsu`) |
+| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +12.7 ps (`lsu`), +12.7 ps (`lsu_eco`), +12.7 ps (`lsu_byte_eco`) |
+| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,619 ps setup at SS, +18.2 ps hold at FF; crossings bounded to 1,111 ps keep +432 ps (path tables of the `lsu` sign-off database, see the record) |
 | Throughput | 2.0 operations per cycle | 2.000 |
 | Load latency | 6 cycles at most | 6 |
-| Clock insertion | 350 ps at SS, every sink (target 300) | 272.6 ps (extracted) |
-| Clock skew | 80 ps at SS, every sink (target 60) | 33.9 ps (extracted) |
-| Clock-pin slew at TT | 60 ps | 35.4 ps |
+| Clock insertion | 350 ps at SS, every sink (target 300) | 300.3 ps (extracted) |
+| Clock skew | 80 ps at SS, every sink (target 60) | 58.5 ps (extracted) |
+| Clock-pin slew at TT | 60 ps | 42.5 ps |
 | Outline | die at most 19,531 um2 (goal) | 98.82 x 197.64 um, 19,531 um2; core 96.66 x 193.32 um |
-| Starting utilization | 53% | 52.9% (floorplan check of the b76e42f run) |
-| Final utilization | | 63.5% with the macros (7,006 um2 of cells, 4,762 um2 of macros) |
-| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 341,930 um |
+| Starting utilization | 53% | 53.9% (floorplan check, target 53 +- 1) |
+| Final utilization | | 64.9% with the macros (7,256 um2 of cells, 4,762 um2 of macros) |
+| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 346,513 um |
 | DRC | kit deck clean | 0 judged markers; the command's deck ran on its sample of 40 of 200 windows |
-| Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.11 mW (estimates: macro power as stated) |
-| SLVT share | 28% of cells at most | 0.5% (214 of 43,889) |
-| Placed cells | about 48,000 (estimate) | 43,889 |
-| Worst slew | 320 ps | 313.1 ps at SS |
-| Scan | 16 chains, 15 on clk within 10% | 15 x 466 to 467 on clk, 76 on rp_clk; shift passes on the final netlist |
-| Line and branch coverage | 90% | 100% lines, 98.6% branches |
+| Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.62 mW (estimates: macro power as stated) |
+| SLVT share | 28% of cells at most | 0.7% (343 of 45,916) |
+| Placed cells | about 48,000 (estimate) | 45,916 |
+| Worst slew | 320 ps | 301.5 ps at FF, 300.1 ps at SS |
+| Scan | 16 chains, 15 on clk within 10% | 15 x 483 to 484 on clk, 76 on rp_clk; shift passes on the final netlist |
+| Line and branch coverage | 90% | 100% lines, 98.7% branches |
 | Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 |
-| ECO | under 1% of instances; pins, outline and macros kept | 0.091% (20 added, 14 rewired), 46 rerouted nets; frozen check passed; clock insertion 274.3 ps, skew 34.3 ps |
-| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | 0 added, 14 rewired (0.032%), 22 rerouted nets, every other wire held; frozen check (base layers, V7 to M9) passed; sign path +138.0 ps (pipe 0) and +132.2 ps (pipe 1) at SS (the stage's path report, which the sign-off report does not list); hold +13.1 ps at FF before and after; clock insertion 274.5 ps, skew 34.5 ps |
+| ECO | under 1% of instances; pins, outline and macros kept | 0.087% (20 added, 14 rewired), 43 rerouted nets; frozen check passed; clock insertion 300.6 ps, skew 58.7 ps |
+| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | 0 added, 14 rewired (0.030%), 22 rerouted nets, every other wire held; frozen check (base layers, V7 to M9) passed; sign path +65.9 ps (pipe 0) and +109.4 ps (pipe 1) at SS (the stage's path report, which the sign-off report does not list); hold +12.7 ps at FF before and after; clock insertion 300.7 ps, skew 58.8 ps |
 
 ## Running
 
@@ -106,14 +108,16 @@ The test command, which CI runs from `.ci/run`:
 
 `make ci` runs synthesis, the floorplan with the power grid, scan and
 placement, the constraint checks in both modes, the floorplan and scan target
-check, the formal checks of the register-port crossing (`make check-formal`),
+check, the formal checks of the register-port crossing and the error queue's
+marks (`make check-formal`),
 `signoff run signoff/lsu.toml --early build/lsu/3_place.odb`, and the
 testbench on a copy with both ECOs' patches (`make byte-eco-bench`).
 `make bench` runs the testbench alone.
 
 `make signoff` (outside CI, about two and a half hours at eight threads:
-`make gds` of fc41505 took 47 min from an empty build folder, and the rest
-of `make signoff` of b76e42f 1 h 37 min on seven cores) builds the design to GDS (synthesis, floorplan,
+`make gds` of 69152e3 took 56 min from an empty build folder, the rest of
+`make signoff` of 9150133 82 min on eight cores up to its failed byte sign
+ECO stage, and the byte level's targets 51 min more) builds the design to GDS (synthesis, floorplan,
 placement, clock tree, routing, finish with the hold repair on the routed
 database and the Vt swap, GDS stream), runs the project's own checks on the
 final layout and their planted faults, then `signoff run signoff/lsu.toml
@@ -134,8 +138,8 @@ Only `SIGNOFF PASS` from the `signoff` command counts as signed off. The
 project does not check what `signoff` checks; its own scripts cover what the
 specification asks beyond it (scan shift through every chain, four-state
 reset, clock insertion and skew over every sink, floorplan and scan targets,
-SLVT share, and the formal checks of the register-port reset race and read
-data hold).
+SLVT share, and the formal checks of the register-port reset race, the read
+data hold and the error queue's marks and contests).
 
 ## Layout of the repository
 
@@ -144,7 +148,7 @@ data hold).
 | rtl/ | SystemVerilog RTL, one module per file, top `erromango_lsu` |
 | models/ | simulation models of the two SRAM macros and the clock-gate cell |
 | tb/ | self-checking testbench and reference model |
-| formal/ | SymbiYosys checks of the register-port crossing at a reset |
+| formal/ | SymbiYosys checks of the register-port crossing at a reset and of the error queue |
 | tests/cases/ | planted faults of the formal checks, as RTL patches |
 | model/ | Murphi protocol models |
 | constraints/ | SDC for the `func` and `shift` modes |
