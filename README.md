@@ -42,7 +42,7 @@ HOME; the commits after 0403932 change records and documents only.
 
 ## Releases
 
-Release 1.3 is the commit that adds the record
+Release 1.3 is commit 15e2e5b, which adds the record
 [Rebuild with dropped marks in the error queue](runs/019_queue_marks.rst)
 to the runs of commits 9150133 and 0403932 (the byte level). With one free entry in the error queue and a
 report from each pipe, the report whose operation was dropped before now
