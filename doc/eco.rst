@@ -206,8 +206,9 @@ The figures of the placed and globally routed copies come from development
 copies. The last row is the ECO level of the ``make signoff`` of commit
 9150133, on the layout of the current RTL (the run record *Rebuild with
 dropped marks in the error queue*); the row above it is the same level on
-an earlier layout (``make signoff`` of c6f347f). The testbench rows are of
-commit 9150133.
+an earlier layout (``make signoff`` of c6f347f). The ``make eco-bench`` row
+is of commit 9150133 and the ``make eco-bench-frozen`` row of commit
+0403932, whose testbench is the same.
 
 .. list-table::
    :header-rows: 1

@@ -90,10 +90,9 @@ close $handle
 
 # Compare the inputs of every paired cell and every output
 # Merging the logic that both netlists share settles most inputs, so that only the differing cones are
-# left to the SAT solver. Synthesis can map an unchanged cone differently in the two netlists, and the
-# solver then spent over 25 minutes on a single input behind the three-operand address adder. ABC's SAT
-# sweep merges every pair of nodes that it proves equal first, which left 427 of 7,685 inputs open
-# instead of 1,389.
+# left to the SAT solver. Synthesis can map an unchanged cone, such as the three-operand address adder,
+# differently in the two netlists, and equiv_simple alone does not settle such a cone in useful time, so
+# ABC's SAT sweep first merges every pair of nodes that it proves equal.
 equiv_make -blacklist $blacklist_file reference revised equiv
 hierarchy -top equiv
 opt_merge

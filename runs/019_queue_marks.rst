@@ -24,7 +24,7 @@ Tests that fail before the change:
       [3141] reports taken of each operation: L0 423 L1 423 L2 423 L3 422 L4 421 L5 421 B 1 C 1 X 421
       BENCH FAIL operations not complete 3000 cycles after cycle 0: L0 L1 L2 L3 L4 L5 B C X (cycle 3182, 3537958)
 
-  On 69152e3 all nine complete by cycle 151. The same case with the phases
+  With the RTL of 69152e3 all nine complete by cycle 151. The same case with the phases
   of B and C exchanged (``+swap=1``) completes on both queues.
 - Formal check ``queue_marks`` (k-induction on ``lsu_replay_ctrl``). Its
   planted faults restore the choice by pipe alone, promote marks in every
@@ -149,7 +149,9 @@ Figures
 
 Release 1.2 figures are those of the run record *Rebuild with the
 corrected queue and register-port handshake*. Those of this run come from
-the sign-off reports and own checks of the ``make signoff`` of 9150133.
+the sign-off reports and own checks of the ``make signoff`` of 9150133 for
+``lsu`` and ``lsu_eco``, and of the byte level's run at 0403932 for
+``lsu_byte_eco``, except where a row or paragraph names another source.
 
 .. list-table::
    :header-rows: 1

@@ -391,10 +391,10 @@ proc clock_port {iterm} {
 
 # Walk a net forward through buffers
 # Placement buffers every port, and hold repair after the clock tree puts buffers and delay cells (BUF*,
-# HB*) between a flop's QN and the next SI, often on a branch beside the functional loads. Setup repair
-# can string a long run of rebuffer cells on such a branch (39 on one link of the layout of 69152e3).
-# The walk visits every net reached through such cells, up to 64 deep, and returns the SI pins and
-# the ports it finds there. Inverters end it, since they would flip the chain's data.
+# HB*) between a flop's QN and the next SI, often on a branch beside the functional loads, and setup
+# repair can string dozens of rebuffer cells on such a branch. The walk visits every net reached
+# through such cells, up to 64 deep, and returns the SI pins and the ports it finds there. Inverters
+# end it, since they would flip the chain's data.
 proc buffer_cell {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }

@@ -37,8 +37,9 @@ views and stated power; the kit has no antenna rules and no LVS deck; DRC
 judges the sample that the sign-off command draws; two mutants survive that
 no interface-legal stimulus tells apart; setup repair left one run of 39
 buffers on a scan link (see the record). CI (`.ci/run`) passed on clean
-clones of eed999e and 0403932 (10 passed, 0 failed each), with an empty
-HOME; the commits after 0403932 change records and documents only.
+clones of eed999e, 0403932 and 1810c66 (10 passed, 0 failed each), with an
+empty HOME; the commits after 0403932 change records, documents and
+comments only.
 
 ## Releases
 
