@@ -52,16 +52,25 @@ module lsu_replay_ctrl
   logic [2:0]                   count;
   logic [2:0]                   free;
   logic                         pop;
-  logic                         contest;
   logic                         favored;
-  logic [1:0][63:0]             marked;
-  logic [1:0][63:0]             older;
-  logic [1:0][63:0]             marked_next;
-  logic [1:0][63:0]             older_kept;
+  logic [63:0]                  marked;
+  logic [63:0]                  older;
+  logic [63:0]                  marked_next;
+  logic [63:0]                  older_kept;
+  logic                         reserve;
+  logic [2:0]                   open;
   logic [1:0][1:0]              rank;
+  logic [1:0]                   is_older;
   logic [1:0]                   mark_set;
   logic [1:0]                   mark_clear;
-  logic                         pipe0_wins;
+  logic                         pipe0_first;
+  logic                         first_push;
+  logic                         second_push;
+  logic                         first_older;
+  logic                         second_older;
+  logic                         first_enters;
+  logic                         second_enters;
+  logic                         tie_decided;
   logic [1:0]                   enter;
   logic [1:0]                   drop;
   logic [2:0]                   kept;
@@ -131,20 +140,36 @@ module lsu_replay_ctrl
 
   end
 
-  // Judge free space before the pop. When one entry is free and both pipes report, the report
-  // of higher rank enters: an older dropped mark, then a newer one, then none. Between equal
-  // ranks the favored pipe enters and the other pipe is favored next. Marks carry the choice
-  // from one replay of an operation to the next, because replays recur at a fixed period and a
-  // choice by pipe alone can drop the same operations in every round.
+  // Judge free space before the pop. While any older dropped mark is left, the last free entry
+  // is kept for a report with an older mark, because otherwise the entry freed by each transfer
+  // can go to the same operations in every round. A report ranks by the dropped mark of its id
+  // (older, newer, none), and between equal ranks the favored pipe goes first and the other pipe
+  // is favored next.
   assign free = 3'(DEPTH) - count;
-  assign contest = report_push[0] & report_push[1] & (free == 3'd1);
-  assign rank[0] = {older[0][c3_id[0]], marked[0][c3_id[0]]};
-  assign rank[1] = {older[1][c3_id[1]], marked[1][c3_id[1]]};
-  assign pipe0_wins = (rank[0] > rank[1]) | ((rank[0] == rank[1]) & ~favored);
-  assign enter[0] = report_push[0] & (free != 3'd0) & ~(contest & ~pipe0_wins);
-  assign enter[1] = report_push[1] & (free != 3'd0) & ~(contest & pipe0_wins);
+  assign reserve = |older;
+  assign open = (free == 3'd0) ? 3'd0 : free - {2'd0, reserve};
+
+  for (genvar p = 0; p < 2; p++) begin : g_rank
+    assign rank[p] = {older[c3_id[p]], marked[c3_id[p]]};
+    assign is_older[p] = rank[p][1];
+  end
+
+  assign pipe0_first = (rank[0] > rank[1]) | ((rank[0] == rank[1]) & ~favored);
+  assign first_push = pipe0_first ? report_push[0] : report_push[1];
+  assign second_push = pipe0_first ? report_push[1] : report_push[0];
+  assign first_older = pipe0_first ? is_older[0] : is_older[1];
+  assign second_older = pipe0_first ? is_older[1] : is_older[0];
+
+  // Take the first report if it has room, then the second if room is left
+  assign first_enters = first_push & (first_older ? (free != 3'd0) : (open != 3'd0));
+  assign second_enters = second_push &
+                         (second_older ? (free > {2'd0, first_enters}) :
+                                         (open > {2'd0, first_enters & ~first_older}));
+  assign enter[0] = pipe0_first ? first_enters : second_enters;
+  assign enter[1] = pipe0_first ? second_enters : first_enters;
   assign drop = report_push & ~enter;
   assign dropped_count = {drop[0] & drop[1], drop[0] ^ drop[1]};
+  assign tie_decided = (report_push == 2'b11) & (rank[0] == rank[1]) & (enter[0] ^ enter[1]);
 
   assign pop = err_valid & err_ready;
   assign kept = count - {2'd0, pop};
@@ -156,29 +181,34 @@ module lsu_replay_ctrl
       favored <= 1'b0;
     end else begin
       count <= count_next;
-      if (contest && rank[0] == rank[1]) begin
+      if (tie_decided) begin
         favored <= ~favored;
       end
     end
   end
 
-  // Mark a dropped report's id, and clear the mark once the operation gets in, completes or is split
+  // Mark a dropped report's id, and clear the mark once the operation gets in, completes or is
+  // split. Marks are kept by id alone, so they follow an operation that is resent on the other pipe.
   for (genvar p = 0; p < 2; p++) begin : g_mark
     assign mark_set[p] = drop[p] & (cause[p] != CAUSE_CROSSING);
     assign mark_clear[p] = c3_valid[p] & (enter[p] | (cause[p] == CAUSE_NONE) | (cause[p] == CAUSE_CROSSING));
+  end
 
-    always_comb begin
-      marked_next[p] = marked[p];
+  always_comb begin
+    marked_next = marked;
+    for (int p = 0; p < 2; p++) begin
       if (mark_set[p]) begin
-        marked_next[p][c3_id[p]] = 1'b1;
-      end
-      if (mark_clear[p]) begin
-        marked_next[p][c3_id[p]] = 1'b0;
+        marked_next[c3_id[p]] = 1'b1;
       end
     end
-
-    assign older_kept[p] = older[p] & marked_next[p];
+    for (int p = 0; p < 2; p++) begin
+      if (mark_clear[p]) begin
+        marked_next[c3_id[p]] = 1'b0;
+      end
+    end
   end
+
+  assign older_kept = older & marked_next;
 
   // Promote every mark to the older generation once no older mark is left
   always_ff @(posedge clk) begin

@@ -51,8 +51,8 @@ package lsu_ref_model_pkg;
     flight_t flight [$];
     err_t    queue  [$];
     bit      favored_pipe;
-    bit      marked [2][64];
-    bit      older  [2][64];
+    bit      marked [64];
+    bit      older  [64];
     fill_t   fill_in_w;
     string   problem;
     realtime last_reset_time;
@@ -434,9 +434,13 @@ package lsu_ref_model_pkg;
       int free_entries;
       bit popped;
       bit [1:0] reporting;
-      bit contest;
       int rank [2];
-      int winner;
+      int first;
+      int taken_older;
+      int taken_other;
+      bit [1:0] entering;
+      bit mark_set [64];
+      bit mark_clear [64];
       bit any_older;
       flight_t keep [$];
 
@@ -445,11 +449,10 @@ package lsu_ref_model_pkg;
         flight.delete();
         queue.delete();
         favored_pipe = 0;
-        for (int p = 0; p < 2; p++)
-          for (int id = 0; id < 64; id++) begin
-            marked[p][id] = 0;
-            older[p][id] = 0;
-          end
+        for (int id = 0; id < 64; id++) begin
+          marked[id] = 0;
+          older[id] = 0;
+        end
         fill_in_w.valid = 0;
         for (int p = 0; p < 2; p++)
           for (int s = 0; s < 64; s++)
@@ -473,10 +476,13 @@ package lsu_ref_model_pkg;
       // Fill in W
       if (fill_in_w.valid) execute_fill(fill_in_w, t_edge);
 
-      // Error queue: free space before the pop. With one free entry and a report from each
-      // pipe, the report of higher rank enters (older mark, newer mark, none). Between equal
-      // ranks the favored pipe enters and the other pipe is favored next time.
+      // Error queue: free space before the pop. While an older mark is left, a report without
+      // an older mark may not take the last free entry. Reports go in rank order (older mark,
+      // newer mark, none), the favored pipe first between equal ranks, and the favored pipe
+      // changes when equal ranks decide which report enters.
       free_entries = 4 - queue.size();
+      any_older = 0;
+      for (int id = 0; id < 64; id++) if (older[id]) any_older = 1;
       reporting = '0;
       rank = '{0, 0};
       foreach (flight[i]) begin
@@ -485,18 +491,37 @@ package lsu_ref_model_pkg;
           cause = flight[i].not_ready ? CAUSE_NOT_READY : flight[i].cause;
           if (cause != 0 && cause != CAUSE_NOT_READY && cause != CAUSE_FILL_COLLISION) begin
             reporting[flight[i].pipe] = 1;
-            rank[flight[i].pipe] = older[flight[i].pipe][flight[i].op.id] ? 2 :
-                                   marked[flight[i].pipe][flight[i].op.id] ? 1 : 0;
+            rank[flight[i].pipe] = older[flight[i].op.id] ? 2 : marked[flight[i].op.id] ? 1 : 0;
           end
         end
       end
-      contest = reporting == 2'b11 && free_entries == 1;
-      winner = (rank[0] > rank[1]) ? 0 : (rank[1] > rank[0]) ? 1 : int'(favored_pipe);
+      first = (rank[0] > rank[1]) ? 0 : (rank[1] > rank[0]) ? 1 : int'(favored_pipe);
+      entering = '0;
+      taken_older = 0;
+      taken_other = 0;
+      for (int order = 0; order < 2; order++) begin
+        int p;
+        p = (order == 0) ? first : 1 - first;
+        if (reporting[p]) begin
+          if (rank[p] == 2) begin
+            if (taken_older + taken_other < free_entries) begin
+              entering[p] = 1;
+              taken_older++;
+            end
+          end else if (taken_older + taken_other < free_entries &&
+                       taken_other < free_entries - (any_older ? 1 : 0)) begin
+            entering[p] = 1;
+            taken_other++;
+          end
+        end
+      end
       popped = 0;
       if (queue.size() > 0 && err_ready) begin
         void'(queue.pop_front());
         popped = 1;
       end
+      mark_set = '{default: 0};
+      mark_clear = '{default: 0};
       for (int p = 0; p < 2; p++) begin
         foreach (flight[i]) begin
           if (flight[i].c0 == n - 3 && flight[i].pipe == p) begin
@@ -505,7 +530,7 @@ package lsu_ref_model_pkg;
             cause = flight[i].not_ready ? CAUSE_NOT_READY : flight[i].cause;
             id = int'(flight[i].op.id);
             if (cause != 0 && cause != CAUSE_NOT_READY && cause != CAUSE_FILL_COLLISION) begin
-              if (free_entries > 0 && !(contest && p != winner)) begin
+              if (entering[p]) begin
                 err_t report;
                 report.valid = 1;
                 report.pipe = 1'(p);
@@ -515,30 +540,29 @@ package lsu_ref_model_pkg;
                 report.way = flight[i].report_way;
                 report.syndrome = flight[i].report_syndrome;
                 queue.push_back(report);
-                free_entries--;
-                marked[p][id] = 0;
+                mark_clear[id] = 1;
               end else begin
                 reg_event(REG_DROPPED_REPORTS, t_edge);
-                if (cause != CAUSE_CROSSING) marked[p][id] = 1;
+                if (cause != CAUSE_CROSSING) mark_set[id] = 1;
               end
             end
-            if (cause == 0 || cause == CAUSE_CROSSING) marked[p][id] = 0;
+            if (cause == 0 || cause == CAUSE_CROSSING) mark_clear[id] = 1;
             count_operation(p, cause, t_edge);
           end
         end
       end
-      if (contest && rank[0] == rank[1]) favored_pipe = ~favored_pipe;
+      if (reporting == 2'b11 && rank[0] == rank[1] && entering[0] != entering[1])
+        favored_pipe = ~favored_pipe;
 
-      // Promote every mark once no older mark is left
+      // Clear marks after setting them, then promote every mark once no older mark is left
       any_older = 0;
-      for (int p = 0; p < 2; p++)
-        for (int id = 0; id < 64; id++) begin
-          older[p][id] = older[p][id] && marked[p][id];
-          if (older[p][id]) any_older = 1;
-        end
+      for (int id = 0; id < 64; id++) begin
+        marked[id] = (marked[id] || mark_set[id]) && !mark_clear[id];
+        older[id] = older[id] && marked[id];
+        if (older[id]) any_older = 1;
+      end
       if (!any_older)
-        for (int p = 0; p < 2; p++)
-          for (int id = 0; id < 64; id++) older[p][id] = marked[p][id];
+        for (int id = 0; id < 64; id++) older[id] = marked[id];
       if (reg_now[KEY_OCCUPANCY].low0 != queue.size()) reg_set(KEY_OCCUPANCY, t_edge, queue.size());
 
       // Fill transfer
