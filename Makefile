@@ -184,6 +184,7 @@ faults-formal:
 	$(call formal_fault,queue_marks,queue_contest_by_pipe_alone,higher_rank_enters) \
 	$(call formal_fault,queue_marks,queue_promoted_every_cycle,older_closed) \
 	$(call formal_fault,queue_marks,queue_mark_kept_on_completion,passed_unmarked) \
+	$(call formal_fault,queue_marks,queue_no_kept_entry,entry_kept) \
 	exit $$failed
 
 # Constraints and taps by the sign-off command

@@ -59,29 +59,35 @@ module queue_marks_check
     end
   end
 
-  // Rank each pipe's report as the contest sees it
+  // Rank each pipe's report by the mark of its id
   logic [1:0]      reports;
   logic [1:0][1:0] rank;
-  logic            contest;
+  logic [1:0]      older_report;
+  logic            older_left;
+  logic [2:0]      taken;
+  logic [2:0]      others;
 
   for (genvar p = 0; p < 2; p++) begin : g_rank
     assign reports[p] = c3_valid[p] && c3_cause[p] != CAUSE_NONE && c3_cause[p] != CAUSE_NOT_READY &&
                         c3_cause[p] != CAUSE_FILL_COLLISION;
-    assign rank[p] = u_ctrl.older[p][c3_id[p]] ? 2'd2 : u_ctrl.marked[p][c3_id[p]] ? 2'd1 : 2'd0;
+    assign rank[p] = u_ctrl.older[c3_id[p]] ? 2'd2 : u_ctrl.marked[c3_id[p]] ? 2'd1 : 2'd0;
+    assign older_report[p] = rank[p] == 2'd2;
   end
 
-  assign contest = reports == 2'b11 && u_ctrl.count == 3'd3;
+  assign older_left = u_ctrl.older != '0;
+  assign taken = u_ctrl.count + 3'(u_ctrl.enter[0]) + 3'(u_ctrl.enter[1]);
+  assign others = 3'(u_ctrl.enter[0] && !older_report[0]) + 3'(u_ctrl.enter[1] && !older_report[1]);
 
   // Keep the state of the previous cycle
-  logic [1:0][63:0] older_before;
-  logic [1:0]       reports_before;
-  logic [1:0]       entered_before;
-  logic [1:0][5:0]  id_before;
-  logic [1:0][3:0]  cause_before;
-  logic [1:0]       valid_before;
-  logic             reset_before;
-  logic             loser_known = 1'b0;
-  logic             loser;
+  logic [63:0]     older_before;
+  logic [1:0]      reports_before;
+  logic [1:0]      entered_before;
+  logic [1:0][5:0] id_before;
+  logic [1:0][3:0] cause_before;
+  logic [1:0]      valid_before;
+  logic            reset_before;
+  logic            loser_known = 1'b0;
+  logic            loser;
 
   always_ff @(posedge clk) begin
     older_before <= u_ctrl.older;
@@ -93,19 +99,24 @@ module queue_marks_check
     reset_before <= reset;
     if (reset) begin
       loser_known <= 1'b0;
-    end else if (contest && rank[0] == rank[1]) begin
+    end else if (reports == 2'b11 && rank[0] == rank[1] && u_ctrl.enter[0] != u_ctrl.enter[1]) begin
       loser_known <= 1'b1;
       loser <= u_ctrl.enter[0] ? 1'b1 : 1'b0;
     end
   end
 
-  // Check the marks and the contests
+  // Check the entries, the kept entry and the ranks
   always_comb begin
     if (started && !reset) begin
       older_marked: assert ((u_ctrl.older & ~u_ctrl.marked) == '0);
       favored_loser: assert (u_ctrl.favored == (loser_known & loser));
-      if (contest) begin
-        one_enters: assert (u_ctrl.enter[0] != u_ctrl.enter[1]);
+      entered_reported: assert ((u_ctrl.enter & ~reports) == 2'b00);
+      count_in_range: assert (u_ctrl.count <= 3'd4);
+      no_overflow: assert (taken <= 3'd4);
+      if (older_left && others != 3'd0) begin
+        entry_kept: assert (u_ctrl.count + others <= 3'd3);
+      end
+      if (reports == 2'b11 && u_ctrl.enter[0] != u_ctrl.enter[1]) begin
         if (rank[0] != rank[1]) begin
           higher_rank_enters: assert (u_ctrl.enter[rank[0] > rank[1] ? 0 : 1]);
         end else if (loser_known) begin
@@ -124,26 +135,53 @@ module queue_marks_check
     end
   end
 
+  // A report is dropped only when it has no room: a full queue, or for a report without an older
+  // mark, no entry left but the one kept while an older mark is left
+  for (genvar p = 0; p < 2; p++) begin : g_room
+    always_comb begin
+      if (started && !reset && reports[p] && !u_ctrl.enter[p]) begin
+        dropped_without_room: assert (u_ctrl.count + 3'(u_ctrl.enter[1-p]) >= 3'd4 ||
+                                      (older_left && !older_report[p] &&
+                                       u_ctrl.count + 3'(u_ctrl.enter[1-p] && !older_report[1-p]) >= 3'd3));
+      end
+    end
+  end
+
+  // Set a dropped report's mark, and clear the mark of a report that entered, completed or was split,
+  // on either pipe. A clear wins over a set of the same id.
   for (genvar p = 0; p < 2; p++) begin : g_pipe
+    logic cleared_here;
+    logic cleared_there;
+
+    assign cleared_here = valid_before[p] && (entered_before[p] || cause_before[p] == CAUSE_NONE ||
+                                              cause_before[p] == CAUSE_CROSSING);
+    assign cleared_there = valid_before[1-p] && id_before[1-p] == id_before[p] &&
+                           (entered_before[1-p] || cause_before[1-p] == CAUSE_NONE ||
+                            cause_before[1-p] == CAUSE_CROSSING);
+
     always_comb begin
       if (started && !reset && !reset_before) begin
-        if (valid_before[p] && reports_before[p] && !entered_before[p] && cause_before[p] != CAUSE_CROSSING) begin
-          dropped_marked: assert (u_ctrl.marked[p][id_before[p]]);
+        if (valid_before[p] && reports_before[p] && !entered_before[p] && cause_before[p] != CAUSE_CROSSING &&
+            !cleared_there) begin
+          dropped_marked: assert (u_ctrl.marked[id_before[p]]);
         end
-        if (valid_before[p] && (entered_before[p] || cause_before[p] == CAUSE_NONE ||
-                                cause_before[p] == CAUSE_CROSSING)) begin
-          passed_unmarked: assert (!u_ctrl.marked[p][id_before[p]]);
+        if (cleared_here) begin
+          passed_unmarked: assert (!u_ctrl.marked[id_before[p]]);
         end
       end
     end
   end
 
-  // Reach each kind of contest
+  // Reach the kept entry, an older report entering it, a mark used on the other pipe and a tie
   always_comb begin
-    if (started && !reset && contest) begin
-      cover (rank[0] == 2'd2 && rank[1] == 2'd1);
-      cover (rank[0] == 2'd0 && rank[1] == 2'd1);
-      cover (rank[0] == 2'd2 && rank[1] == 2'd2 && loser_known && loser == 1'b1);
+    if (started && !reset) begin
+      cover (older_left && reports == 2'b01 && rank[0] == 2'd0 && u_ctrl.count == 3'd3 && !u_ctrl.enter[0]);
+      cover (older_left && reports == 2'b10 && rank[1] == 2'd2 && u_ctrl.count == 3'd3 && u_ctrl.enter[1]);
+      cover (older_left && reports == 2'b11 && rank == 4'b0000 && u_ctrl.count == 3'd2 &&
+             u_ctrl.enter == 2'b01);
+      cover (reports == 2'b11 && rank[0] == 2'd2 && rank[1] == 2'd1 && u_ctrl.count == 3'd3);
+      cover (reports == 2'b11 && rank[0] == 2'd2 && rank[1] == 2'd2 && u_ctrl.count == 3'd3 && loser_known &&
+             loser == 1'b1);
     end
   end
 
