@@ -116,7 +116,7 @@ module lsu_tb;
   logic [15:0] scan_in = 0;
   logic [15:0] scan_out;
 
-  erromango_lsu dut (.*);
+  erromango_lsu #(.DIR_WAYS(DIR_WAYS)) dut (.*);
 
   lsu_rp_host host (
     .rp_clk   (rp_clk),
@@ -781,6 +781,8 @@ module lsu_tb;
       "registers":  begin rp_period_ns = 5.0113; rp_phase_ns = 2.71;  end
       "report_starve": begin rp_period_ns = 4.977; rp_phase_ns = 1.61; end
       "report_phases": begin rp_period_ns = 5.021; rp_phase_ns = 2.47; end
+      "report_slow": begin rp_period_ns = 4.989; rp_phase_ns = 0.58; end
+      "report_handover": begin rp_period_ns = 5.013; rp_phase_ns = 3.91; end
       default: begin
         rp_period_ns = 4.99 + 0.004 * (seed % 8);
         rp_phase_ns = 0.5 + 0.37 * (seed % 10);
@@ -819,6 +821,8 @@ module lsu_tb;
       "registers":  test_registers();
       "report_starve": test_report_starve();
       "report_phases": test_report_phases();
+      "report_slow": test_report_slow();
+      "report_handover": test_report_handover();
       "random":     test_random();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2028,6 +2032,7 @@ module lsu_tb;
     int unlisted [8];
     int count [2][8];
     int serial;
+    int older_id;
     longint at;
     bit [63:0] a;
     bit [63:0] missing;
@@ -2123,10 +2128,13 @@ module lsu_tb;
     probe_ea(1, a, 0, "hit");
     expect_register(REG_COUNTER_BASE + 8, 32'h1, "wrapped counter");
 
-    step_begin("dropped reports, two in one cycle against a full queue");
+    step_begin("dropped reports against a full queue, the last free entry kept for an older mark");
     write_register(REG_DROPPED_REPORTS, 32'h0);
     core.err_ready_percent = 0;
     wait_cycles(4);
+
+    // The third pair is the first dropped, so both its ids get older marks
+    older_id = (core.next_id[1] + 2) % 64;
     for (int k = 0; k < 5; k++) probe_pair(missing, CAUSE_TLB_MISS, CAUSE_TLB_MISS, "miss on both pipes");
     probe_ea(0, missing, CAUSE_TLB_MISS, "miss on one pipe");
     expect_register(REG_STATUS, 32'h1 | (32'd4 << 2), "STATUS with a full queue");
@@ -2147,9 +2155,21 @@ module lsu_tb;
     expect_register(REG_DROPPED_REPORTS, 32'd9, "dropped while the head leaves");
     expect_register(REG_STATUS, 32'h1 | (32'd3 << 2), "STATUS with three reports");
 
-    // One free entry: pipe 0 enters, pipe 1 is dropped
-    probe_pair(missing, CAUSE_TLB_MISS, CAUSE_TLB_MISS, "one free entry");
-    expect_register(REG_DROPPED_REPORTS, 32'd10, "pipe 1 dropped");
+    // The probes are never sent again, so the older marks of the third pair are still left and the
+    // one free entry is kept for them. Neither report of the next pair holds an older mark.
+    probe_pair(missing, CAUSE_TLB_MISS, CAUSE_TLB_MISS, "one free entry, kept");
+    expect_register(REG_DROPPED_REPORTS, 32'd11, "both dropped, the entry kept");
+    expect_register(REG_STATUS, 32'h1 | (32'd3 << 2), "STATUS with the entry kept");
+
+    // Marks are kept by id, so pipe 0 with the id of pipe 1's first dropped report takes the entry
+    serial = core.new_request(0, missing, 2'b11, 3'd7, 1'b0, 1'b0, 1'b0);
+    core.requests[serial].id = older_id;
+    core.enqueue(serial, 0);
+    wait_done(serial);
+    expect_cause(serial, CAUSE_TLB_MISS, "id with an older mark");
+    wait_cycles(4);
+    expect_register(REG_DROPPED_REPORTS, 32'd11, "older mark not dropped");
+    expect_register(REG_STATUS, 32'h1 | (32'd4 << 2), "STATUS with the kept entry taken");
     core.err_ready_percent = 100;
     wait_err_empty();
     expect_register(REG_STATUS, 32'h1, "STATUS with an empty queue");
@@ -2266,11 +2286,13 @@ module lsu_tb;
     int taken;
     int deferred;
     int contests;
+    int kept;
     int done_count;
     int k;
     int way;
     longint start;
     longint n;
+    longint drops;
     bit [31:0] dropped;
     string name [9];
     string waiting;
@@ -2309,6 +2331,8 @@ module lsu_tb;
     taken = mark;
     deferred = 0;
     contests = 0;
+    kept = 0;
+    drops = model.reg_events[REG_DROPPED_REPORTS];
     done_count = 0;
     while (done_count < 9 && !bench_failed) begin
       @(cycle_done);
@@ -2327,6 +2351,13 @@ module lsu_tb;
           reporting[n - 3][r.pipe] = 1'b1;
       end
       if (reporting[n - 3] == 2'b11 && occupancy.exists(n - 3) && occupancy[n - 3] == 3) contests++;
+
+      // Count the cycles in which a report was dropped while an entry was free. While an older mark
+      // is left, a report without one cannot take the last free entry, so the queue sits at two
+      // entries and seldom offers one free entry to a report from each pipe.
+      if (model.reg_events[REG_DROPPED_REPORTS] > drops && occupancy.exists(n - 1) && occupancy[n - 1] < 4)
+        kept++;
+      drops = model.reg_events[REG_DROPPED_REPORTS];
 
       // Note completions and release the ways they held
       for (k = 0; k < 9; k++) begin
@@ -2392,9 +2423,10 @@ module lsu_tb;
     if (bench_failed) return;
     note($sformatf("cycle %0d: all nine complete, %0d reports taken, %0d deferred", n, taken - mark, deferred));
     note($sformatf("%0d cycles with one free entry and a report from each pipe", contests));
+    note($sformatf("%0d cycles with a report dropped while an entry was free", kept));
     expect_cause(serial[7], CAUSE_TLB_MISS, "B, first attempt");
     expect_cause(serial[8], CAUSE_TLB_MISS, "C, first attempt");
-    if (contests == 0) bench_fail("no cycle with one free entry and a report from each pipe");
+    if (kept == 0) bench_fail("no report dropped while an entry was free");
 
     step_begin("dropped reports");
     core.refill_by_test = 0;
@@ -2410,12 +2442,35 @@ module lsu_tb;
   // PHASE_PERIOD cycles and always at the same phase.
   localparam int PHASE_PERIOD = 7;
 
+  // The slow consumer of report_slow takes one report in every PHASE_PERIOD cycles from cycle
+  // 46 + slow_phase, so each transfer falls at the same phase of the replays.
+  function automatic bit phases_ready(longint n, int slow_phase);
+    if (n >= 6 && n <= 45) return 0;
+    if (slow_phase < 0 || n < 46) return 1;
+    return n >= 46 + slow_phase && (n - 46 - slow_phase) % PHASE_PERIOD == 0;
+  endfunction
+
+  task automatic test_report_phases();
+    report_phases_case(-1);
+  endtask
+
+  task automatic test_report_slow();
+    int slow_phase;
+    slow_phase = 0;
+    void'($value$plusargs("slow_phase=%d", slow_phase));
+    if (slow_phase < 0 || slow_phase >= PHASE_PERIOD) begin
+      bench_fail($sformatf("slow_phase %0d is outside 0 to %0d", slow_phase, PHASE_PERIOD - 1));
+      return;
+    end
+    report_phases_case(slow_phase);
+  endtask
+
   // Nine loads of one TLB set: L0 to L5 (ids 0 to 5) and B (id 6) on pipe 0, C (id 7) and X (id 8)
   // on pipe 1. B and C hold both ways from their first reports, and their writes arrive in cycles
   // 40 and 41, while the queue stays full until cycle 46. The two contests of a round then fall at
   // phase 0 (L5 against C) and phase 1 (B against X). With +swap=1, B and X are at phase 0 and C at
-  // phase 1.
-  task automatic test_report_phases();
+  // phase 1. A slow_phase of -1 selects the consumer that is ready in every cycle from cycle 46.
+  task automatic report_phases_case(int slow_phase);
     bit [63:0] ea [9];
     int serial [9];
     int issue [9];
@@ -2486,7 +2541,9 @@ module lsu_tb;
     start = edge_count + 2;
     note($sformatf("cycle 0 is bench cycle %0d, tlb set %02h", start, set));
 
-    step_begin("ways 0 and 1 held for C and B, err_ready low in cycles 6 to 45");
+    if (slow_phase < 0) step_begin("ways 0 and 1 held for C and B, err_ready low in cycles 6 to 45");
+    else step_begin($sformatf("ways 0 and 1 held for C and B, err_ready low in cycles 6 to 45, then high in %s",
+                              $sformatf("cycle %0d and every %0d cycles", 46 + slow_phase, PHASE_PERIOD)));
     holder = '{-1, -1};
     mark = core.err_log.size();
     taken = mark;
@@ -2504,7 +2561,7 @@ module lsu_tb;
       for (k = 0; k < 9; k++) if (issue[k] == n + 1) core.enqueue(serial[k], start + n + 1);
 
       // Set err_ready of the next cycle
-      core.err_ready_percent = (n + 1 >= 6 && n + 1 <= 45) ? 0 : 100;
+      core.err_ready_percent = phases_ready(n + 1, slow_phase) ? 100 : 0;
 
       // Count the cycles with one free entry and a report from each pipe
       occupancy[n] = model.queue.size();
@@ -2643,6 +2700,9 @@ module lsu_tb;
     end
     if (bench_failed) return;
     note($sformatf("cycle %0d: all nine complete, %0d reports taken, %0d deferred", n, taken - mark, deferred));
+    for (k = 0; k < 9; k++)
+      note($sformatf("%s (pipe %0d id %0d): %0d attempts, %0d reports taken", name[k], pipe[k], k,
+                     core.requests[serial[k]].attempts, reports[k]));
     note($sformatf("%0d cycles with one free entry and a report from each pipe", contests));
     for (k = 0; k < 9; k++) expect_cause(serial[k], CAUSE_TLB_MISS, $sformatf("%s, first attempt", name[k]));
     if (contests == 0) bench_fail("no cycle with one free entry and a report from each pipe");
@@ -2654,6 +2714,279 @@ module lsu_tb;
     read_register(REG_DROPPED_REPORTS, dropped);
     note($sformatf("DROPPED_REPORTS reads %0d when read in cycle 60 and %0d at the end",
                    rp_results[early_ticket], dropped));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // An operation resent on the other pipe
+
+  localparam int HANDOVER_PERIOD = 8;
+  localparam int HANDOVER_O = 8;
+  localparam int HANDOVER_H = 9;
+
+  // Operation in the slot of a pipe in cycle n, or -1. Slots 0 to 7 are G1 to G8 (X1 and X2 in
+  // place of G7 and G8 with 6 directory ways), then O and H. Round r is cycles 8r to 8r + 7. Pipe 0
+  // sends H at phase 0, G7 in round 0 and O later at phase 1, and G1 to G6 at phases 2 to 7. Pipe 1
+  // sends O in round 0 at phase 0, then G7 and G8 at phases 0 and 1 in odd rounds and the other way
+  // round in even rounds. G4 to G6 go first in cycles -3 to -1 to fill three queue entries.
+  function automatic int handover_slot(int pipe, longint n);
+    int round;
+    int phase;
+    if (n < 0) return (pipe == 0 && n >= -3) ? int'(n) + 6 : -1;
+    round = int'(n / HANDOVER_PERIOD);
+    phase = int'(n % HANDOVER_PERIOD);
+    if (pipe == 0) begin
+      if (phase == 0) return HANDOVER_H;
+      if (phase == 1) return (round == 0) ? 6 : HANDOVER_O;
+      return phase - 2;
+    end
+    if (phase == 0) return (round == 0) ? HANDOVER_O : (round % 2 == 1) ? 6 : 7;
+    if (phase == 1) return (round > 0 && round % 2 == 0) ? 6 : 7;
+    return -1;
+  endfunction
+
+  // One attempt with a fixed id in otherwise idle pipes, whose report must be taken
+  task automatic lone_attempt(int pipe, bit [63:0] ea, int id, int cause, string what);
+    int serial;
+    int mark;
+    mark = core.err_log.size();
+    serial = core.new_request(pipe, ea, 2'b11, 3'd7, 1'b0, 1'b0, 1'b0);
+    core.requests[serial].id = id;
+    core.enqueue(serial, 0);
+    wait_done(serial);
+    expect_cause(serial, cause, what);
+    if (cause != CAUSE_NONE) expect_report(mark, pipe, cause, 0, 0, what);
+  endtask
+
+  // Ten 8-byte loads of TLB set s. The G loads hold every way of directory set d, O and H hold both
+  // TLB ways of s, and only the DIR_MISS of O can be served. O is sent on pipe 1 first and on pipe 0
+  // after its first replay, and G7 moves from pipe 0 to pipe 1. Each attempt is a request of its own
+  // with the id of its operation, so the bench places every attempt on the pipe and in the cycle
+  // of the schedule.
+  task automatic test_report_handover();
+    bit [63:0] ea [10];
+    bit [63:0] mapping_ea [DIR_WAYS];
+    int id [10];
+    string name [10];
+    int attempt [10];
+    longint due [10];
+    int attempts [10];
+    int reports [10];
+    bit finished [10];
+    int tlb_holder [2];
+    int dir_holder [DIR_WAYS];
+    int tlb_set;
+    int dir_set;
+    int mark;
+    int taken;
+    int deferred;
+    int done_count;
+    int k;
+    int p;
+    int way;
+    longint start;
+    longint n;
+    bit [31:0] dropped;
+    string waiting;
+    err_t report;
+    power_on(9.6, 21.3);
+    expect_register(REG_ID, ID_VALUE, "ID");
+    tlb_set = 7'h56;
+    dir_set = {tlb_set[1:0], 4'h9};
+
+    // One page of s for each slot, shared by each G and its E load. The lines of the G loads and H
+    // fall in d, those of the E loads, O, X1 and X2 in other sets.
+    for (k = 0; k < 10; k++) begin
+      bit [63:0] page;
+      int line;
+      page = (64'(30 + k) << 19) | (64'(tlb_set) << 12);
+      core.map_page(page, core.fresh_frame());
+      line = dir_set % 16;
+      if (k == HANDOVER_O || (k >= 6 && k < 8 && DIR_WAYS < 8)) line = (dir_set + 6 + k) % 16;
+      ea[k] = page | (64'(line) << 8);
+      if (k < DIR_WAYS) mapping_ea[k] = page | (64'((dir_set + 1 + k) % 16) << 8);
+      attempt[k] = 0;
+      due[k] = -100;
+      attempts[k] = 0;
+      reports[k] = 0;
+      finished[k] = 0;
+      if (k < DIR_WAYS) begin
+        id[k] = 30 + k;
+        name[k] = $sformatf("G%0d", k + 1);
+      end else if (k < 8) begin
+        id[k] = 40 + k - 6;
+        name[k] = $sformatf("X%0d", k - 5);
+      end
+    end
+    id[HANDOVER_O] = 20;
+    name[HANDOVER_O] = "O";
+    id[HANDOVER_H] = 21;
+    name[HANDOVER_H] = "H";
+    note($sformatf("tlb set s %02h, directory set d %02h, %0d directory ways", tlb_set, dir_set, DIR_WAYS));
+
+    step_begin("E loads map the pages of s and each G holds a way of d");
+    core.err_ready_percent = 100;
+    for (k = 0; k < DIR_WAYS; k++) begin
+      lone_attempt(0, mapping_ea[k], 50 + k, CAUSE_TLB_MISS, $sformatf("E%0d, first attempt", k + 1));
+      core.shadow_tlb_write(tlb_set, k % 2, mapping_ea[k][63:19], core.frame_of(mapping_ea[k]), 0);
+      wait_fills();
+      lone_attempt(0, mapping_ea[k], 50 + k, CAUSE_DIR_MISS, $sformatf("E%0d after its TLB_WRITE", k + 1));
+      core.dir_install(mapping_ea[k]);
+      wait_fills();
+      lone_attempt(0, mapping_ea[k], 50 + k, CAUSE_NONE, $sformatf("E%0d after its DIR_WRITE", k + 1));
+      lone_attempt(0, ea[k], id[k], CAUSE_DIR_MISS, $sformatf("%s, first attempt", name[k]));
+      core.dir_place(ea[k], k);
+      wait_fills();
+      dir_holder[k] = k;
+      attempts[k] = 1;
+      reports[k] = 1;
+    end
+    note($sformatf("ways 0 to %0d of directory set %02h held for G1 to G%0d", DIR_WAYS - 1, dir_set, DIR_WAYS));
+
+    step_begin("O and H miss the TLB and hold both ways of s");
+    lone_attempt(1, ea[HANDOVER_O], id[HANDOVER_O], CAUSE_TLB_MISS, "O, first attempt");
+    lone_attempt(0, ea[HANDOVER_H], id[HANDOVER_H], CAUSE_TLB_MISS, "H, first attempt");
+    core.shadow_tlb_write(tlb_set, 0, ea[HANDOVER_O][63:19], core.frame_of(ea[HANDOVER_O]), 0);
+    core.shadow_tlb_write(tlb_set, 1, ea[HANDOVER_H][63:19], core.frame_of(ea[HANDOVER_H]), 0);
+    wait_fills();
+    tlb_holder = '{HANDOVER_O, HANDOVER_H};
+    for (k = HANDOVER_O; k <= HANDOVER_H; k++) begin
+      attempts[k] = 1;
+      reports[k] = 1;
+    end
+
+    step_begin("rounds of 8 cycles, err_ready low in cycles 0 to 2");
+    start = edge_count + 6;
+    note($sformatf("cycle 0 is bench cycle %0d", start));
+    mark = core.err_log.size();
+    taken = mark;
+    deferred = 0;
+    done_count = 0;
+    while (done_count < 10 && !bench_failed) begin
+      @(cycle_done);
+      n = edge_count - start;
+
+      // Note completions and release the entries they held
+      for (k = 0; k < 10; k++) begin
+        if (!finished[k] && attempt[k] > 0 && core.requests[attempt[k]].done &&
+            !core.requests[attempt[k]].last.replay) begin
+          finished[k] = 1;
+          done_count++;
+          note($sformatf("cycle %0d: %s (pipe %0d id %0d) completes after %0d attempts", n, name[k],
+                         core.requests[attempt[k]].pipe, id[k], attempts[k]));
+          for (way = 0; way < 2; way++) begin
+            if (tlb_holder[way] == k) begin
+              note($sformatf("cycle %0d: tlb way %0d released by %s", n, way, name[k]));
+              tlb_holder[way] = -1;
+            end
+          end
+          for (way = 0; way < DIR_WAYS; way++) begin
+            if (dir_holder[way] == k) begin
+              note($sformatf("cycle %0d: directory way %0d released by %s", n, way, name[k]));
+              dir_holder[way] = -1;
+            end
+          end
+        end
+      end
+
+      // Check that the attempts due in this cycle were issued in it
+      for (k = 0; k < 10; k++) begin
+        if (due[k] == n) begin
+          if (core.requests[attempt[k]].c0 != start + n)
+            bench_fail($sformatf("%s not issued on pipe %0d in cycle %0d, its slot in the schedule", name[k],
+                                 core.requests[attempt[k]].pipe, n));
+          attempts[k]++;
+        end
+      end
+
+      // Act on the reports taken in the cycle before
+      while (taken < core.err_log.size()) begin
+        report = core.err_log[taken];
+        taken++;
+        k = -1;
+        for (int j = 0; j < 10; j++) if (int'(report.id) == id[j] && report.address == ea[j]) k = j;
+        if (k < 0) begin
+          bench_fail($sformatf("report of pipe %0d id %0d at %016h from no operation of the test", report.pipe,
+                               report.id, report.address));
+          break;
+        end
+        reports[k]++;
+        if (finished[k]) continue;
+        case (int'(report.cause))
+          CAUSE_TLB_MISS: begin
+            if (core.tlb_way_of(ea[k]) < 0) begin
+              way = (tlb_holder[0] < 0) ? 0 : (tlb_holder[1] < 0) ? 1 : -1;
+              if (way < 0) begin
+                deferred++;
+              end else begin
+                core.shadow_tlb_write(tlb_set, way, ea[k][63:19], core.frame_of(ea[k]), 0);
+                tlb_holder[way] = k;
+                note($sformatf("cycle %0d: TLB_WRITE of way %0d for %s", n, way, name[k]));
+              end
+            end
+          end
+          CAUSE_DIR_MISS: begin
+            if (core.dir_way_of(ea[k]) < 0) begin
+              if (int'(ea[k][13:8]) != dir_set) begin
+                core.dir_install(ea[k]);
+                note($sformatf("cycle %0d: DIR_WRITE for %s", n, name[k]));
+              end else begin
+                way = -1;
+                for (int w = DIR_WAYS - 1; w >= 0; w--) if (dir_holder[w] < 0) way = w;
+                if (way < 0) begin
+                  deferred++;
+                end else begin
+                  core.dir_place(ea[k], way);
+                  dir_holder[way] = k;
+                  note($sformatf("cycle %0d: DIR_WRITE of way %0d for %s", n, way, name[k]));
+                end
+              end
+            end
+          end
+          default: bench_fail($sformatf("report of %s with cause %s", name[k], cause_name(int'(report.cause))));
+        endcase
+      end
+
+      // Queue the attempts of the next cycle, each after the result of the one before
+      for (p = 0; p < 2; p++) begin
+        k = handover_slot(p, n + 1);
+        if (k >= 0 && !finished[k]) begin
+          if (attempt[k] > 0 && !core.requests[attempt[k]].done)
+            bench_fail($sformatf("bench: %s still in flight at its slot in cycle %0d", name[k], n + 1));
+          attempt[k] = core.new_request(p, ea[k], 2'b11, 3'd7, 1'b0, 1'b0, 1'b0);
+          core.requests[attempt[k]].id = id[k];
+          core.enqueue(attempt[k], start + n + 1);
+          due[k] = n + 1;
+        end
+      end
+
+      // Set err_ready of the next cycle
+      core.err_ready_percent = (n + 1 >= 0 && n + 1 <= 2) ? 0 : 100;
+
+      if (n % 500 == 0 && n > 0)
+        note($sformatf("cycle %0d: %0d of 10 complete, %0d reports taken, %0d deferred", n, done_count,
+                       taken - mark, deferred));
+      if (n >= STARVE_BOUND && done_count < 10) begin
+        waiting = "";
+        for (k = 0; k < 10; k++) begin
+          if (!finished[k]) waiting = {waiting, " ", name[k]};
+          note($sformatf("%s (id %0d): %0d attempts, %0d reports taken", name[k], id[k], attempts[k], reports[k]));
+        end
+        note($sformatf("%0d deferred misses", deferred));
+        read_register(REG_DROPPED_REPORTS, dropped);
+        note($sformatf("DROPPED_REPORTS reads %0d", dropped));
+        bench_fail($sformatf("%0d of 10 complete %0d cycles after cycle 0, waiting:%s", done_count,
+                             STARVE_BOUND, waiting));
+      end
+    end
+    if (bench_failed) return;
+    note($sformatf("cycle %0d: all ten complete, %0d reports taken, %0d deferred", n, taken - mark, deferred));
+    for (k = 0; k < 10; k++)
+      note($sformatf("%s (id %0d): %0d attempts, %0d reports taken", name[k], id[k], attempts[k], reports[k]));
+
+    step_begin("dropped reports");
+    wait_all();
+    read_register(REG_DROPPED_REPORTS, dropped);
+    note($sformatf("DROPPED_REPORTS reads %0d", dropped));
   endtask
 
 endmodule

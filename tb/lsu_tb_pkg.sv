@@ -4,7 +4,12 @@
 
 package lsu_tb_pkg;
 
+  // Directory ways of the build, 8 unless set with +define+LSU_DIR_WAYS
+`ifdef LSU_DIR_WAYS
+  localparam int DIR_WAYS = `LSU_DIR_WAYS;
+`else
   localparam int DIR_WAYS = 8;
+`endif
 
   // Replay causes
   localparam int CAUSE_NONE           = 0;
