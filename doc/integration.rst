@@ -75,6 +75,11 @@ The issue unit must do the following.
 - Give the two parts of a split operation different ``issP_id`` values, so
   that their results and reports, and the miss logic's hold on an entry, can
   be matched to each part.
+- Resend an operation with its own ``issP_id``, on either pipe, and give no
+  other operation that id until the operation completes or is split. The
+  error queue keeps its dropped marks by id, so an operation whose id
+  changes, or whose id another operation shares, has no bound on its
+  dropped reports.
 - Send the parts of a load with ``issP_signed`` = 0, join them with the
   first part as the more significant bytes, and extend the joined value
   itself. The LSU zero-extends parts of 3, 5, 6 and 7 bytes.
@@ -165,13 +170,15 @@ It is a valid/ready port with a four-entry queue behind it. You may hold
 ``err_ready`` low for as long as you need. When the queue is full, new reports
 are dropped and counted in DROPPED_REPORTS, but the operation is still
 replayed on the result bus. A dropped report therefore costs one more replay,
-and the replayed operation reports again. When one entry is left and both
-pipes report, a report whose operation was dropped before goes first, so while
-you take reports, an operation that keeps reporting gets a report into the
-queue within a bounded number of replays. NOT_READY and FILL_COLLISION need no
-action and are never reported. The fields and the queue rules are in
-*Erromango-LSU interface*, section Error reports.
-
+and the replayed operation reports again. While an operation with an older
+dropped mark is waiting, the queue keeps its last free entry for such
+operations. So while you take reports, at whatever rate, an operation that
+keeps reporting gets a report into the queue within a bounded number of
+replays. The bound grows with the gaps between your transfers, and it needs
+the issue unit to keep each operation's id (see Issue unit). NOT_READY and
+FILL_COLLISION need no action and are never reported. The fields and the queue
+rules, with the marks, are in *Erromango-LSU interface*, section Error
+reports.
 
 Register port
 =============

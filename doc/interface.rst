@@ -102,6 +102,9 @@ Issue port (per pipe)
      - 6
      - west
      - Operation tag. It is returned on the result bus and in error reports.
+       An operation keeps its tag on every resend until it completes or is
+       split, and no two operations in flight carry the same tag (see
+       `Queue full`_).
    * - ``issP_base``
      - in
      - 64
@@ -1140,108 +1143,132 @@ Queue full
 ----------
 
 Free space is judged before the pop of the same cycle, so an entry that the
-pop frees in that cycle does not count as free. With two or more free
-entries, both reports enter, pipe 0's ahead of pipe 1's. With none free,
-every report is dropped. A report that does not enter is counted in
-DROPPED_REPORTS, and its operation is still replayed on the result bus.
+pop frees in that cycle does not count as free. A report that does not enter
+is counted in DROPPED_REPORTS, and its operation is still replayed on the
+result bus.
 
-With exactly one free entry and a report from each pipe, the report of
-higher rank enters and the other is dropped. A report ranks by the dropped
-mark of its pipe and ``issP_id``: an older mark ranks first, a newer mark
-second and no mark last. Between reports of equal rank, the favored pipe's
-report enters and the other pipe is favored next. The core reset makes pipe
-0 the favored pipe, and the favored pipe changes only in a cycle of equal
-ranks.
+Each ``issP_id`` value has one dropped mark, shared by both pipes, and the
+core reset clears them all.
 
-Each pipe keeps one dropped mark for each ``issP_id`` value, and the core
-reset clears them all.
+- A dropped report sets the mark of its id, unless its cause is CROSSING,
+  because a crossing operation comes back as two parts.
+- The mark is cleared when a report with that id enters the queue, and when
+  an operation with that id completes or is replayed with CROSSING, on
+  either pipe. Replays with NOT_READY and FILL_COLLISION leave it as it is.
+  A clear wins over a set of the same id in the same cycle.
+- A mark set while an older mark is left is newer. At the end of a cycle in
+  which no older mark is left, every mark becomes older.
 
-- A dropped report sets the mark of its pipe and id, unless its cause is
-  CROSSING, because a crossing operation comes back as two parts.
-- The mark is cleared when a report of that pipe and id enters the queue,
-  and when an operation with that id completes on that pipe or is replayed
-  there with CROSSING. Replays with NOT_READY and FILL_COLLISION leave it as
-  it is.
-- A mark set while an older mark is left on either pipe is newer. At the
-  end of a cycle in which no older mark is left, every mark becomes older.
-
-While the consumer takes a report in every cycle, the queue has a free entry
-at the start of every cycle but the first, so reports are dropped only in
-cycles with one free entry and a report from each pipe. A report with an
-older mark then loses only to another report with an older mark, which
-clears as it enters, and no mark becomes older until every older mark has
-cleared. An operation that keeps being resent and keeps reporting therefore
-gets a report into the queue within a bounded number of its replays. When
-every operation is resent a fixed number of cycles after its result, an
-operation whose report was dropped in such a cycle enters at its next
-replay that reports.
+A report ranks by the mark of its id: an older mark first, a newer mark
+second and no mark last. The reports of a cycle are taken in rank order, the
+favored pipe's first between equal ranks, and each enters if the queue has
+room for it, as the next table gives. While an older mark is left, the last
+free entry is thus kept for a report with an older mark, even when no such
+report arrives in that cycle. When both pipes report with equal ranks and
+exactly one report enters, the other pipe is favored next. The core reset
+makes pipe 0 the favored pipe. When both reports enter, pipe 0's goes ahead
+of pipe 1's.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Free entries at the start of the cycle
-     - Both pipes report
-     - One pipe reports
-   * - 2 or more
-     - Both enter, pipe 0's ahead of pipe 1's.
-     - It enters.
-   * - 1
-     - The higher rank enters, or the favored pipe's at equal ranks. The
-       other is dropped (count + 1), even when the head leaves in that
-       cycle.
-     - It enters.
-   * - 0
-     - Both are dropped (count + 2), even when the head leaves in that
-       cycle.
-     - It is dropped (count + 1), even when the head leaves in that cycle.
+   * - Report
+     - No older mark left
+     - An older mark left
+   * - With an older mark
+     - (cannot occur)
+     - Enters while a free entry is left.
+   * - Without an older mark
+     - Enters while a free entry is left.
+     - Enters while two free entries are left, counting out any that a
+       report without an older mark took in the same cycle.
 
-For example, take 3 entries in use, pipe 0 favored, no marks, the head
-leaving in every cycle and a report from pipe 0 in every cycle. Each row is
-one cycle, and the queue holds 3 entries after each.
+Put another way, while an older mark is left the reports without one can
+take every free entry but one, and a report with an older mark can take any
+free entry. With none free, every report is dropped, even when the head
+leaves in that cycle.
+
+Each transfer frees an entry, and while an older mark is left only a report
+with an older mark can fill the last one. A report with an older mark is
+therefore dropped only when the queue is full or when another report with an
+older mark enters in that cycle, and each report with an older mark that
+enters clears its mark, which does not become older again until every older
+mark has cleared. So while the consumer keeps taking reports, at whatever
+rate, an operation that keeps being resent, on either pipe, and keeps
+reporting gets a report into the queue within a bounded number of its
+replays. The bound grows with the number of operations that hold marks, with
+the longest gap between the consumer's transfers, and with the time that the
+issue unit takes to resend the operations whose marks are older. It needs
+each operation to keep its ``issP_id`` until it completes or is split, with
+no other operation in flight carrying that id (see *Erromango-LSU
+integration notes*, section Issue unit). An operation that is never resent,
+against that section, keeps its mark until the core reset or until its id
+is reused by an operation that completes or whose report enters. While that
+mark is older, the queue keeps one entry for it and no newer mark becomes
+older.
+
+For example, take a full queue, no marks and pipe 0 favored, with the
+consumer taking a report in cycles 1 and 4 only. A, C, L and X are
+operations of different ids. Each row is one cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 12 24 12 30
+   :widths: 8 10 10 10 14 14 34
 
    * - Cycle
      - Pipe 0
      - Pipe 1
+     - Free
      - Enters
      - Dropped
      - Marks after the cycle
    * - 1
      - A
      - C
-     - A (equal ranks, pipe 0 favored)
-     - C
-     - C older, pipe 1 favored
+     - 0
+     - none
+     - A, C
+     - A and C older (no older mark was left)
    * - 2
-     - B
-     - X
-     - X (equal ranks, pipe 1 favored)
-     - B
-     - C older, B newer, pipe 0 favored
-   * - 3 to 7
-     - others
+     - L
      - none
-     - pipe 0's
+     - 1
+     - none (the entry is kept)
+     - L
+     - A and C older, L newer
+   * - 3
      - none
-     - no change
-   * - 8
-     - A
      - C
-     - C (older mark)
+     - 1
+     - C
+     - none
+     - A older, L newer
+   * - 4
      - A
-     - B and A older
-   * - 9
-     - B
+     - none
+     - 0
+     - none
+     - A
+     - A older, L newer
+   * - 5
+     - L
      - X
-     - B (older mark)
-     - X
-     - A older, X newer
+     - 1
+     - none (the entry is kept)
+     - L, X
+     - A older, L and X newer
+   * - 6
+     - A
+     - none
+     - 1
+     - A
+     - none
+     - L and X older
 
-DROPPED_REPORTS counts one in each of cycles 1, 2, 8 and 9.
+DROPPED_REPORTS counts 2 in cycle 1, 1 in cycles 2 and 4, and 2 in cycle 5.
+The favored pipe stays pipe 0, because no cycle has two reports of equal
+rank of which exactly one enters.
 
 
 Register port
