@@ -64,12 +64,8 @@ module lsu_replay_ctrl
   logic [1:0]                   mark_set;
   logic [1:0]                   mark_clear;
   logic                         pipe0_first;
-  logic                         first_push;
-  logic                         second_push;
-  logic                         first_older;
-  logic                         second_older;
-  logic                         first_enters;
-  logic                         second_enters;
+  logic [1:0]                   alone;
+  logic [1:0]                   behind;
   logic                         tie_decided;
   logic [1:0]                   enter;
   logic [1:0]                   drop;
@@ -149,24 +145,23 @@ module lsu_replay_ctrl
   assign reserve = |older;
   assign open = (free == 3'd0) ? 3'd0 : free - {2'd0, reserve};
 
+  // Rank only a report, so that an unknown id in an empty C3 after reset cannot reach the choice
   for (genvar p = 0; p < 2; p++) begin : g_rank
-    assign rank[p] = {older[c3_id[p]], marked[c3_id[p]]};
+    assign rank[p] = report_push[p] ? {older[c3_id[p]], marked[c3_id[p]]} : 2'b00;
     assign is_older[p] = rank[p][1];
   end
 
   assign pipe0_first = (rank[0] > rank[1]) | ((rank[0] == rank[1]) & ~favored);
-  assign first_push = pipe0_first ? report_push[0] : report_push[1];
-  assign second_push = pipe0_first ? report_push[1] : report_push[0];
-  assign first_older = pipe0_first ? is_older[0] : is_older[1];
-  assign second_older = pipe0_first ? is_older[1] : is_older[0];
 
-  // Take the first report if it has room, then the second if room is left
-  assign first_enters = first_push & (first_older ? (free != 3'd0) : (open != 3'd0));
-  assign second_enters = second_push &
-                         (second_older ? (free > {2'd0, first_enters}) :
-                                         (open > {2'd0, first_enters & ~first_older}));
-  assign enter[0] = pipe0_first ? first_enters : second_enters;
-  assign enter[1] = pipe0_first ? second_enters : first_enters;
+  // Give each report room as if it went first, then as if the other report went first
+  assign alone[0] = report_push[0] & (is_older[0] ? (free != 3'd0) : (open != 3'd0));
+  assign alone[1] = report_push[1] & (is_older[1] ? (free != 3'd0) : (open != 3'd0));
+  assign behind[0] = report_push[0] & (is_older[0] ? (free > {2'd0, alone[1]}) :
+                                                     (open > {2'd0, alone[1] & ~is_older[1]}));
+  assign behind[1] = report_push[1] & (is_older[1] ? (free > {2'd0, alone[0]}) :
+                                                     (open > {2'd0, alone[0] & ~is_older[0]}));
+  assign enter[0] = pipe0_first ? alone[0] : behind[0];
+  assign enter[1] = pipe0_first ? behind[1] : alone[1];
   assign drop = report_push & ~enter;
   assign dropped_count = {drop[0] & drop[1], drop[0] ^ drop[1]};
   assign tie_decided = (report_push == 2'b11) & (rank[0] == rank[1]) & (enter[0] ^ enter[1]);
