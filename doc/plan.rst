@@ -649,10 +649,16 @@ testbench runs on the RTL and on the netlists.
        control.
    * - random
      - Random operations, fills, errors and register accesses.
-   * - error queue contests
-     - Runs ``report_starve`` and ``report_phases``. Reports from both pipes
-       meet one free queue entry in every round of replays, while the miss
-       logic holds both TLB ways of one set. Every operation must complete.
+   * - error queue
+     - Runs ``report_starve``, ``report_phases``, ``report_slow`` and
+       ``report_handover``. While the miss logic holds both TLB ways of one
+       set (and, in ``report_handover``, the directory ways of one set),
+       reports meet a full or nearly full queue in every round of replays,
+       with a consumer that takes a report in every cycle or in one cycle
+       of every seven, and with an operation resent on the other pipe.
+       Every operation must complete. ``report_handover``,
+       ``report_phases`` and ``report_slow`` also run in a build with
+       ``DIR_WAYS`` = 6.
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -696,8 +702,8 @@ The project's own checks cover what sign-off does not measure.
   this plan (utilization, keep-outs, pin sides, macro orientation, chains,
   routing layers).
 - SymbiYosys proofs on the RTL cover the register port at a core reset
-  (``reset_race``, ``read_hold``) and the error queue's dropped marks and
-  contests (``queue_marks``).
+  (``reset_race``, ``read_hold``) and the error queue's dropped marks, kept
+  entry and ranks (``queue_marks``).
 
 Each check is seen to fail once on a bad input, and a check that cannot run
 fails. The review of this plan before design work is recorded in

@@ -116,7 +116,7 @@ module lsu_tb;
   logic [15:0] scan_in = 0;
   logic [15:0] scan_out;
 
-  erromango_lsu #(.DIR_WAYS(DIR_WAYS)) dut (.*);
+  erromango_lsu dut (.*);
 
   lsu_rp_host host (
     .rp_clk   (rp_clk),

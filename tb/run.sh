@@ -84,9 +84,17 @@ run_all "$build" "" "${runs[@]}"
 finish=$(date +%s.%N)
 echo "runs: $(printf '%.1f' "$(echo "$finish - $built" | bc)") s for ${#runs[@]} runs"
 
-# Build with 6 directory ways and run
+# Build with 6 directory ways and run. The bench sets no parameter of the design, so this build
+# takes a copy of the top level whose DIR_WAYS default is 6.
 start=$(date +%s.%N)
 echo "build: DIR_WAYS 6 in $build_ways6"
+mkdir -p "$build_ways6/rtl"
+sed 's/^  parameter int DIR_WAYS = 8$/  parameter int DIR_WAYS = 6/' rtl/erromango_lsu.sv > "$build_ways6/rtl/erromango_lsu.sv"
+if ! grep -q '^  parameter int DIR_WAYS = 6$' "$build_ways6/rtl/erromango_lsu.sv"; then
+  echo "build failed: no DIR_WAYS default of 8 in rtl/erromango_lsu.sv"
+  exit 1
+fi
+rtl=("${rtl[@]/#rtl\/erromango_lsu.sv/$build_ways6/rtl/erromango_lsu.sv}")
 build_bench "$build_ways6" +define+LSU_DIR_WAYS=6
 built=$(date +%s.%N)
 echo "build: done in $(printf '%.1f' "$(echo "$built - $start" | bc)") s"
