@@ -152,10 +152,15 @@ interact.
 
 The error queue is checked apart from the lookups, from start states of its
 own in which each pipe's C3 is an input. The queue has four entries and
-follows *Erromango-LSU interface*, section Queue full, with the favored pipe
-and the dropped marks of each pipe and operation in their two generations.
-A cycle in which exactly one entry is free and both pipes report is called a
-contest below. Three kinds of traffic drive the queue from the core reset.
+follows *Erromango-LSU interface*, section Queue full: one dropped mark for
+each ``issP_id``, shared by both pipes, in two generations, the last free
+entry kept for a report with an older mark while one is left, and the
+favored pipe, which changes when both pipes report with equal ranks and
+exactly one report enters.
+
+Operations are not tied to a pipe. Each report names its operation and the
+pipe it is on, and an operation is never on both pipes in one cycle. Three
+kinds of traffic drive the queue from the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -165,35 +170,33 @@ contest below. Three kinds of traffic drive the queue from the core reset.
      - Operations
      - Each cycle
    * - Free
-     - 2 per pipe.
+     - 3.
      - Each pipe gives one of: nothing (an empty C3 or a replay with
        NOT_READY or FILL_COLLISION), a report, a completion or a CROSSING
-       report of either operation. ``err_ready`` is free.
+       report of any operation. ``err_ready`` is free.
    * - Periodic
-     - Operation k of a pipe has phase k of a round of 4 cycles. Every
-       subset of the phases is tried on each pipe.
-     - Every operation reports at its phase in every round. ``err_ready`` is
-       free until a cycle that the checker chooses, and high from then on.
+     - Up to 5, at most two at each phase of a round of 4 cycles. Every
+       arrangement is tried.
+     - Every operation reports at its phase in every round, on a pipe chosen
+       at each report. ``err_ready`` is free until a cycle that the checker
+       chooses. From then on the consumer is held, and ``err_ready`` is high
+       in that cycle and once every C cycles after it, with C from 1 to 4.
    * - Jittered
-     - As for periodic traffic, with up to 3 operations on pipe 0 and 2 on
-       pipe 1.
+     - Up to 3, placed as for periodic traffic.
      - Every operation reports once in every round, 0 to 2 cycles after its
-       phase, and each pipe reports at most once a cycle. ``err_ready`` is
-       driven as for periodic traffic.
+       phase, on either pipe, and each pipe reports at most once a cycle.
+       The consumer is driven as for periodic traffic.
 
-Two operations per pipe is the fewest with which an operation can lose to
-more than one operation of the other pipe. In the design an operation that
-is replayed is resent in the cycle after its result, so it is in C0 once
-every 7 cycles, and a pipe can have up to 7 operations in a round. A round
-of 4 cycles keeps each run within minutes and still gives 0 to 4 contests a
-round, so both even and odd counts, and a queue that stays at three entries
-while one pipe reports in every cycle. With fixed phases the result should
-not depend on the period, because the contest at a phase always pairs the
-same two operations. While ``err_ready`` is held high, only contests drop
-reports, and the loser of a contest has a mark in the next round while the
-winner has none, so the loser enters then. You should read this as the
-reason the small period is enough, not as a checked result for a period of
-7.
+These sizes are chosen to show the two ways in which the earlier rule (marks
+of each pipe and id, and a lone report that takes any free entry) could keep
+an operation out of the queue. Two operations at one phase, resent on the
+other pipe in the next round, leave an older mark on the first pipe that
+never clears. A consumer that takes one report every 4 cycles against a
+round of 4 cycles frees an entry at the same phase of every round, and the
+lone report of the next phase takes it. A consumer period of 3 is also
+tried, because it is coprime with the round. In the design an operation
+that is replayed is resent 7 cycles after its previous C0, and there are 64
+ids, so neither the period of 7 nor more than 5 operations is checked.
 
 The model checks the following:
 
@@ -214,20 +217,51 @@ The model checks the following:
 - The queue never holds more than four reports. On free traffic, every
   reported replay is either queued or counted as dropped, and reports leave
   in the order they entered.
-- On free traffic, the marks follow the rule. Every older mark is also a
-  mark, no mark is left newer at the end of a cycle without an older mark,
-  and the older generation gains no member while older marks remain. No
-  report of lower rank (older mark, newer mark, none) wins a contest, and
-  the first contest of equal ranks after the reset goes to pipe 0.
-- On free traffic, an operation with an older mark loses at most 2
-  contests, one to each operation of the other pipe, before its mark clears.
-- On periodic traffic, no operation is dropped in two successive rounds,
-  counted from the second cycle in which ``err_ready`` is held high. This is
-  checked for every arrangement of phases and every state in which
-  ``err_ready`` rises for good.
-- On jittered traffic, under the same conditions, no operation is dropped
-  in more than 3 successive rounds, and 3 is reached.
+- On free traffic, a dropped report other than CROSSING leaves its mark set,
+  a completion or CROSSING leaves it clear, and no other mark is set or
+  cleared. The clear on entry is checked through the count of pop intervals
+  below (FAULT 14). Every older mark is also a mark, no mark is left newer at
+  the end of a cycle without an older mark, and the older generation gains
+  no member while older marks remain.
+- On free traffic, no report of lower rank enters while one of higher rank
+  is dropped. The favored pipe changes when both pipes report with equal
+  ranks and exactly one of them enters, and at no other time. The first such
+  cycle after the reset goes to pipe 0.
+- On free traffic, while an older mark is left, the reports without an
+  older mark that enter in a cycle take fewer entries than are free. A
+  report with an older mark is dropped only when the queue is full or
+  another report with an older mark enters in the same cycle.
+- On free traffic, an operation is dropped in at most 2 pop intervals while
+  it has an older mark. A pop interval is the cycles after one transfer up
+  to and including the next.
+- On periodic traffic with n operations, no operation is dropped in more
+  than max(1, 2 (n - 1)) successive rounds, counted from the cycle in which
+  the consumer is held. This is checked for every arrangement, every
+  consumer period from 1 to 4 and every state in which the consumer is
+  held, and the bound is reached for every n from 1 to 5.
+- On jittered traffic, under the same conditions, no operation is dropped in
+  more than max(1, 2 (n - 1)) pop intervals before one of its reports
+  enters, and the bound is reached for every n from 1 to 3.
 
+The bound on free traffic follows from the checks before it. While an
+operation X has an older mark, the queue can only become full when a report
+with an older mark enters, and X is dropped only on a full queue or beside
+such a report. So every pop interval in which X is dropped, other than the
+one in which its mark became older, holds the entry of another member of its
+generation, which then cannot return. A generation forms from the drops of
+one cycle (at most 2 marks) or in the cycle in which the one before empties,
+and then it cannot hold the operation that emptied it (at most 3 - 1 = 2).
+
+The bound on periodic traffic comes from a count, not a proof. An operation
+can be dropped while it waits behind a generation of older marks and then
+while it waits in its own. Each has at most n - 1 members, and while an older
+mark is left the last free entry can only be taken by an older mark. With a
+transfer in every round, each generation loses a member about once a round,
+which gives 2 (n - 1) rounds. A lone operation can still meet a queue that
+was filled before the consumer was held, once. The model checks the bound
+for the sizes above only. In jittered traffic an operation that
+reports late in one round and early in the next can be dropped twice before a
+transfer, so the check counts pop intervals instead of rounds.
 
 Broken variants
 ===============
@@ -284,64 +318,96 @@ Broken variants
      - queue overflows
    * - pipeline, periodic
      - 6
-     - The rule without marks: the favored pipe enters every contest and is
-       changed at each.
-     - operation dropped in two successive rounds
-   * - pipeline, jittered
-     - 6
-     - As above.
-     - operation dropped in four successive rounds of jittered traffic
-   * - pipeline, free
+     - The earlier rule: marks of each pipe and id, and a lone report takes any
+       free entry. Run with at most 3 operations.
+     - operation dropped in more than max(1, 2 (n - 1)) successive rounds of
+       periodic traffic
+   * - pipeline, periodic
      - 7
+     - Marks of each pipe and id, with the last free entry kept. Run with at
+       most 3 operations.
+     - as for FAULT 6
+   * - pipeline, periodic
+     - 8
+     - One mark per id, without the kept entry.
+     - as for FAULT 6
+   * - pipeline, jittered
+     - 8
+     - As above.
+     - operation dropped in more than max(1, 2 (n - 1)) pop intervals of
+       jittered traffic
+   * - pipeline, free
+     - 8
+     - As above.
+     - report without an older mark takes the last free entry while an older
+       mark is left
+   * - pipeline, free
+     - 9
      - The reset favors pipe 1.
      - first tie after the reset does not favor pipe 0
    * - pipeline, free
-     - 8
+     - 10
      - Marks never become older.
      - marks become older once no older mark is left
    * - pipeline, free
-     - 9
+     - 11
      - Marks become older in every cycle, even while older marks remain.
      - older generation gains a member while older marks remain
    * - pipeline, free
-     - 10
-     - The rank ignores the older generation.
-     - report of lower rank wins a contest
-   * - pipeline, free
-     - 11
-     - A report that enters keeps its mark.
-     - operation with an older mark loses more contests than the other pipe
-       has operations
-   * - pipeline, free
      - 12
+     - The rank ignores the older generation.
+     - favored pipe changes other than when equal ranks decide
+   * - pipeline, free
+     - 13
+     - A report without a mark ranks above a newer mark.
+     - report of lower rank enters while one of higher rank is dropped
+   * - pipeline, free
+     - 14
+     - A report that enters keeps its mark.
+     - operation with an older mark is dropped in 3 pop intervals
+   * - pipeline, free
+     - 15
      - A cleared mark stays in the older generation.
      - every older mark is also a mark
    * - pipeline, free
-     - 13
+     - 16
+     - The last free entry is kept from older reports too.
+     - operation with an older mark is dropped while the queue has room for it
+   * - pipeline, free
+     - 17
+     - A completion leaves the mark set.
+     - mark does not follow the events of its operation
+   * - pipeline, free
+     - 18
      - The pop takes the newest entry.
      - report leaves out of order
    * - pipeline, free
-     - 14
-     - A report dropped in a contest is not counted.
+     - 19
+     - A report dropped while the other enters is not counted.
      - every reported replay is queued or counted as dropped
    * - pipeline, free
-     - 15
+     - 20
      - The count misses the pop in a cycle in which both reports enter.
      - queue holds what was pushed and not popped
 
+The make file runs FAULT 6 and 7 with ``MODEL_CONST=PERIODIC_OPS=3``, which
+sets that constant in the copy of the model. With marks of each pipe and id
+and up to 5 operations, the search does not reach the failing round within
+the time limit. FAULT 12 is not caught by the rank check. Because the last
+free entry is kept, a report with an older mark enters whenever one without
+it does, so the order between them never decides which report enters, and
+only the favored pipe differs.
 
 Results
 =======
 
 Both models pass in their normal configuration, and every broken variant
 fails with its own error. The figures below are from the last runs of
-``make -C model`` and ``make -C model faults``, pinned to two cores with 4
-threads. Generating and compiling each verifier takes about 7 s more. On
-the same cores the earlier pipeline model, lookups and queue in one run,
-took 128 s. Its lookups part now takes about 155 s, because each state has
-grown from 156 to 250 bits with the marks and the periodic traffic. A
-variant stops at its first error, so its state count and its first error
-depend on the thread schedule. For that reason FAULT 2 of the message model may end on either of
+``make -C model`` and ``make -C model faults``, pinned to three cores with 4
+threads. Generating and compiling each verifier takes about 7 s more. Each
+state of the pipeline model has 318 bits. A variant stops at its first
+error, so its state count and its first error depend on the thread
+schedule. For that reason FAULT 2 of the message model may end on either of
 its two errors.
 
 .. list-table::
@@ -355,58 +421,67 @@ its two errors.
    * - lsu_messages
      - 1,928,126
      - 7,210,094
-     - 59 s
+     - 52 s
    * - lsu_pipeline
      - 1,807,328
      - 48,721,908
-     - 155 s
+     - 158 s
    * - lsu_pipeline_free
-     - 128,960
-     - 12,638,080
-     - 63 s
+     - 60,864
+     - 8,886,144
+     - 62 s
    * - lsu_pipeline_periodic
-     - 1,128,544
-     - 2,449,362
-     - 43 s
+     - 1,025,493
+     - 2,722,485
+     - 67 s
    * - lsu_pipeline_jittered
-     - 2,336,447
-     - 11,713,766
-     - 133 s
+     - 685,581
+     - 3,597,031
+     - 54 s
    * - lsu_messages, FAULT 3
      - 1,760,754
      - 6,530,584
-     - 70 s
+     - 65 s
    * - lsu_pipeline, FAULT 2
-     - 919,232
-     - 9,710,128
-     - 32 s
-   * - lsu_pipeline_jittered, FAULT 6
-     - 1,882,589
-     - 9,307,039
-     - 105 s
-   * - lsu_pipeline_free, FAULT 11
-     - 43,804
-     - 2,156,408
-     - 11 s
+     - 1,331,652
+     - 17,610,410
+     - 56 s
+   * - lsu_pipeline_periodic, FAULT 6
+     - 281,019
+     - 476,231
+     - 12 s
+   * - lsu_pipeline_periodic, FAULT 7
+     - 361,058
+     - 571,483
+     - 14 s
+   * - lsu_pipeline_periodic, FAULT 8
+     - 283,650
+     - 795,095
+     - 16 s
+   * - lsu_pipeline_jittered, FAULT 8
+     - 368,949
+     - 1,836,158
+     - 26 s
    * - other variants
-     - 6 to 432,948
-     - up to 1,494,926
-     - 5 s or less
+     - 6 to 464,294
+     - up to 1,599,993
+     - 4 s or less
 
-``make -C model`` took 8 min 11 s and ``make -C model faults`` 6 min 28 s
+``make -C model`` took 7 min 7 s and ``make -C model faults`` 6 min 38 s
 in all. In the message model, most of the time is the liveness check, which
 Rumur runs on one thread after the search.
 
 Every cover of both models was reached in its own part, among them a report
 dropped on a full queue, a crossing completed in two parts, a line moved
-between its two sets, a pipe 1 report dropped in a contest whose pop frees
-an entry, a pipe 0 report dropped in a contest, an older mark entering over
-a newer one, an operation with an older mark losing a contest to each
-operation of the other pipe, a dropped CROSSING report, a drop on periodic
-traffic while ``err_ready`` is held high, an operation of jittered traffic
-dropped in 3 successive rounds, and a hit whose access falls in W of a
-directory command.
-
+between its two sets, a pipe 1 report dropped while the pop frees an entry,
+a pipe 0 report dropped while pipe 1 enters, an older mark entering while a
+newer one is dropped, the last free entry kept from a report without an
+older mark, an older mark dropped beside another that enters, an operation
+with an older mark dropped in 2 pop intervals, a dropped CROSSING report, a
+drop while the consumer takes one report every 4 cycles, the bound on
+periodic traffic for each n from 1 to 5 (8 rounds for n = 5), the bound on
+jittered traffic for each n from 1 to 3, and a hit whose access falls in W
+of a directory command.
 
 What the models found
 =====================
@@ -480,20 +555,26 @@ The core must not reuse or copy the line of an invalidated entry before the
 dca accesses that can still name it have been served, which is up to cycle W
 of the invalidation.
 
-**The pop does not make room for a second report.** With three entries, a
-pop and a report from each pipe in one cycle, one report enters, the other
-is dropped and counted, and the queue holds three entries after the cycle.
-A choice by pipe alone is not enough, even when the favored pipe changes at
-every contest. Replays recur at a fixed period, so with an even number of
-contests in a round every phase has the same winner in every round, and the
-operation that loses at a phase never enters. In FAULT 6 pipe 0 reports at
-all four phases and pipe 1 at two, and the pipe 1 operation at the last
-phase is dropped in the first two rounds after ``err_ready`` rises. With
-the dropped marks of *Erromango-LSU interface*, section Queue full, the
-loser at a phase ranks above the winner in the next round. The testbench
-runs ``report_starve`` and ``report_phases`` give separate evidence on the
-RTL for such traffic.
+**Marks of each pipe do not follow a resent operation.** In FAULT 7 (and in
+the same trace for FAULT 6), operations A and B share phase 0, and the queue
+was filled before the consumer is held to one report every 4 cycles. In the
+first round both are dropped on the full queue, A on pipe 0 and B on pipe 1,
+and both marks become older. In the second round one entry is free, A enters
+from pipe 0 and B is dropped again. In the third round A is on pipe 1 and B
+on pipe 0, where B has no mark, while its older mark on pipe 1 stays and no
+mark can become older. With the last entry kept (FAULT 7) neither report may
+take it, and without (FAULT 6) the favored pipe takes it for A. B is dropped
+in 3 successive rounds, over the bound of 2 for two operations. With one
+mark per id, B's mark follows it to pipe 0.
 
+**A lone report takes the entry freed by each transfer.** In FAULT 8,
+operation A has phase 0 and B phase 2, and the consumer takes a report in
+the cycle of phase 0 in every round. A reports in that cycle, when the queue
+is still full, and is dropped. B is the only report at phase 2 and takes the
+freed entry, so the queue is full again when A reports, and A is dropped in
+3 successive rounds. Marks alone do not help, because no two reports meet.
+With the last free entry kept while an older mark is left, the model finds
+no such run, because B may not take the entry that A's older mark holds.
 
 Decisions made while writing the models
 =======================================
@@ -541,16 +622,19 @@ sweep of more than one TLB set, the result data, the counters other than
 DROPPED_REPORTS, register writes in the cycle of an event, and both resets
 in mid-traffic.
 
-The error queue part models the rule of section Queue full, not the RTL. It
-has no report contents, and its operations are few: 2 per pipe in free
-traffic and up to 4 per pipe in a round of 4 cycles in periodic traffic,
-where the design has 64 ids and up to 7 operations per pipe in a round of 7
-cycles. Free traffic has no fairness, so it bounds the contests that an
-operation with an older mark can lose, but not how long a newer mark waits,
-because an operation with an older mark may never report again. Periodic
-and jittered traffic have no completions, CROSSING reports or unreported
-replays, and every operation reports in every round. Drops in the first
-cycle with ``err_ready`` held high, when the queue can be full, are not
-counted. The bound of 3 rounds holds for the jittered traffic above, and no
-bound is checked for the design's period and number of operations. Queue
-order and the count of dropped reports are checked on free traffic only.
+The error queue part is written from the rule of section Queue full, not translated
+from the RTL, and it has no report contents. Its operations are few: 3 in
+free traffic, up to 5 in periodic traffic and up to 3 in jittered traffic,
+in a round of 4 cycles, where the design has 64 ids and resends a replayed
+operation 7 cycles after its previous C0. The bounds are checked only for
+these sizes, for consumer periods from 1 to 4, and not for a consumer that
+takes reports at irregular times once held. Free traffic has no fairness,
+so it bounds the pop intervals in which an operation with an older mark is
+dropped, but not how long a newer mark waits, because an operation with an
+older mark may never report again. Periodic and jittered traffic have no
+completions, CROSSING reports or unreported replays, and every operation
+reports in every round, so an operation never gets a new id there. The
+bound on jittered traffic is given in pop intervals, and no bound in rounds
+is checked for it. Queue order, the count of dropped reports and the mark
+and rank checks run on free traffic only. The clear of a mark on entry is
+checked only through the bound on pop intervals.

@@ -31,6 +31,18 @@ if [ "$part" != 0 ] && ! grep -q "^  PART: $part;" "$source"; then
   exit 1
 fi
 
+# Set other constants from MODEL_CONST, as NAME=VALUE words
+for setting in ${MODEL_CONST:-}; do
+  constant=${setting%%=*}
+  value=${setting#*=}
+  sed -i "s/^  $constant: [0-9]*;/  $constant: $value;/" "$source" || exit 1
+  if ! grep -q "^  $constant: $value;" "$source"; then
+    echo "model: $name: constant $constant not found in $model"
+    exit 1
+  fi
+  echo "model: $name: $constant = $value"
+done
+
 echo "model: $name: generating verifier"
 rumur --threads 4 --deadlock-detection stuck --output "$build/$name.c" "$source" || exit 1
 

@@ -3,20 +3,27 @@
 const
   QUEUE: 4;
 
-  -- Operations per pipe in free traffic
-  IDS: 2;
+  -- Free traffic: IDS operations, any of them on either pipe. An operation
+  -- with an older mark may be dropped in at most LOSSES pop intervals,
+  -- because a generation of older marks forms either from the drops of one
+  -- cycle or once the last member of the one before has cleared.
+  IDS: 3;
+  LOSSES: IDS - 1;
 
-  -- Periodic traffic: operation k of a pipe reports at phase k of every
-  -- round of PERIOD cycles. In jittered traffic it may report up to LATE
-  -- cycles after its phase, the pipes have at most JITTER_PIPE0 and
-  -- JITTER_PIPE1 operations, and no operation may be dropped in more than
-  -- STREAK successive rounds. The messages of the round checks spell out
-  -- these numbers.
+  -- Periodic traffic: a round has PERIOD cycles, each phase has up to two
+  -- operations, and each operation reports once a round at its phase, on a
+  -- pipe chosen at each report. In jittered traffic it may report up to LATE
+  -- cycles after its phase. Once held, the consumer raises err_ready once
+  -- every 1 to SLOWEST cycles. With n operations, none may be dropped in
+  -- more than max(1, 2 (n - 1)) successive rounds of periodic traffic, or
+  -- pop intervals of jittered traffic. The messages of these checks and
+  -- their covers spell out the numbers.
   PERIOD: 4;
   LATE: 2;
-  JITTER_PIPE0: 3;
-  JITTER_PIPE1: 2;
-  STREAK: 3;
+  PERIODIC_OPS: 5;
+  JITTER_OPS: 3;
+  SLOWEST: 4;
+  STREAK: 2 * (PERIODIC_OPS - 1);
 
   -- Set PART to explore one part of the model: 1 the lookups, 2 the error
   -- queue under free traffic, 3 under periodic traffic, 4 under jittered
@@ -36,18 +43,25 @@ const
   --      the SRAM never made
   --   5  both reports enter the error queue when one entry is free: the
   --      queue overflows
-  --   6  the rule before the dropped marks: the favored pipe enters every
-  --      contest and the flag flips at each
-  --   7  the reset favors pipe 1
-  --   8  marks never become older
-  --   9  marks become older in every cycle, even while older marks remain
-  --  10  the rank ignores the older generation
-  --  11  a report that enters keeps its mark
-  --  12  a cleared mark stays in the older generation
-  --  13  the pop takes the newest entry
-  --  14  a report dropped in a contest is not counted
-  --  15  the count misses the pop in a cycle in which both reports enter
+  --   6  the earlier rule: marks of each pipe and id, and a lone
+  --      report takes any free entry
+  --   7  marks of each pipe and id, with the last free entry kept
+  --   8  one mark per id, and the last free entry not kept
+  --   9  the reset favors pipe 1
+  --  10  marks never become older
+  --  11  marks become older in every cycle, even while older marks remain
+  --  12  the rank ignores the older generation
+  --  13  a report without a mark ranks above a newer mark
+  --  14  a report that enters keeps its mark
+  --  15  a cleared mark stays in the older generation
+  --  16  the last free entry is kept from older reports too
+  --  17  a completion leaves the mark set
+  --  18  the pop takes the newest entry
+  --  19  a report dropped while the other enters is not counted
+  --  20  the count misses the pop in a cycle in which both reports enter
   FAULT: 0;
+
+  OPS: 2 * PERIOD;
 
 type
   tway_t: 0..1;
@@ -99,8 +113,12 @@ type
   end;
 
   pipe_t: 0..1;
-  op_t: 0..PERIOD-1;
+  op_t: 0..OPS-1;
   mask_t: 0..(1 << PERIOD) - 1;
+
+  -- Marks by id, and by pipe and id in FAULT 6 and 7
+  key_t: 0..2*OPS-1;
+  marks_t: array [key_t] of boolean;
 
   traffic_t: enum { LOOKUPS, FREE, PERIODIC, JITTERED };
 
@@ -113,13 +131,16 @@ type
     op: op_t;
   end;
   offers_t: array [pipe_t] of offer_r;
-
-  marks_t: array [pipe_t] of array [op_t] of boolean;
+  flags_t: array [pipe_t] of boolean;
 
   -- Covers reached inside a rule, so that a run of one part can count the
   -- covers of the other parts as reached
-  goal_t: enum { DOUBLE_ERROR_MISS, OLDER_LOSES_TO_EACH, OLDER_OVER_NEWER, PIPE0_DROPPED,
-                 PIPE1_DROPPED_AT_POP, CROSSING_DROPPED, HELD_DROP, JITTER_STREAK };
+  goal_t: enum { DOUBLE_ERROR_MISS, OLDER_DROPPED_EACH_INTERVAL, OLDER_OVER_NEWER,
+                 NEWER_OVER_NONE, KEPT_ENTRY, OLDER_BEHIND_OLDER, PIPE0_DROPPED,
+                 PIPE1_DROPPED_AT_POP, CROSSING_DROPPED, TIE_TO_PIPE1,
+                 SLOW_DROP, PERIODIC_LIMIT1, PERIODIC_LIMIT2, PERIODIC_LIMIT3,
+                 PERIODIC_LIMIT4, PERIODIC_LIMIT5, JITTER_LIMIT1, JITTER_LIMIT2,
+                 JITTER_LIMIT3 };
 
 var
   -- The error queue is checked from start states of its own, with the
@@ -185,14 +206,18 @@ var
   popped: 0..7;
   dropped: 0..7;
   replays: 0..7;
-  losses: array [pipe_t] of array [0..IDS-1] of 0..IDS;
+  losses: array [op_t] of 0..LOSSES;
 
-  -- periodic and jittered traffic only
-  phase: op_t;
-  present: marks_t;
-  waiting: marks_t;
-  held: boolean;
-  streak: array [pipe_t] of array [op_t] of 0..STREAK;
+  -- periodic and jittered traffic only, streak in rounds or pop intervals
+  phase: 0..PERIOD-1;
+  present: array [op_t] of boolean;
+  waiting: array [op_t] of boolean;
+  slow: 0..SLOWEST;
+  countdown: 0..SLOWEST-1;
+  streak: array [op_t] of 0..STREAK;
+
+  -- dropped in the current pop interval, in free and jittered traffic
+  counted: array [op_t] of boolean;
 
 -- Frame fields
 
@@ -460,8 +485,9 @@ function goal_part(goal: goal_t): 1..4;
 begin
   switch goal
   case DOUBLE_ERROR_MISS: return 1;
-  case HELD_DROP: return 3;
-  case JITTER_STREAK: return 4;
+  case SLOW_DROP, PERIODIC_LIMIT1, PERIODIC_LIMIT2, PERIODIC_LIMIT3, PERIODIC_LIMIT4,
+       PERIODIC_LIMIT5: return 3;
+  case JITTER_LIMIT1, JITTER_LIMIT2, JITTER_LIMIT3: return 4;
   else return 2;
   end;
 end;
@@ -471,20 +497,42 @@ begin
   switch goal
   case DOUBLE_ERROR_MISS:
     cover "double error clears the valid bit of a valid entry, lookup misses" true;
-  case OLDER_LOSES_TO_EACH:
-    cover "operation with an older mark loses a contest to each operation of the other pipe" true;
+  case OLDER_DROPPED_EACH_INTERVAL:
+    cover "operation with an older mark dropped in 2 pop intervals" true;
   case OLDER_OVER_NEWER:
-    cover "older mark enters over a newer mark" true;
+    cover "older mark enters while a newer mark is dropped" true;
+  case NEWER_OVER_NONE:
+    cover "newer mark enters while a report without a mark is dropped" true;
+  case KEPT_ENTRY:
+    cover "last free entry kept from a report without an older mark" true;
+  case OLDER_BEHIND_OLDER:
+    cover "older mark dropped with a free entry while another older mark enters" true;
   case PIPE0_DROPPED:
-    cover "pipe 0 dropped for pipe 1 in a contest" true;
+    cover "pipe 0 dropped while pipe 1 enters" true;
   case PIPE1_DROPPED_AT_POP:
     cover "pipe 1 dropped while the pop frees an entry" true;
   case CROSSING_DROPPED:
     cover "CROSSING report dropped" true;
-  case HELD_DROP:
-    cover "operation dropped while err_ready is held high" true;
-  case JITTER_STREAK:
-    cover "operation dropped in three successive rounds of jittered traffic" true;
+  case TIE_TO_PIPE1:
+    cover "equal ranks decided for pipe 1" true;
+  case SLOW_DROP:
+    cover "operation dropped while err_ready is high once every 4 cycles" true;
+  case PERIODIC_LIMIT1:
+    cover "lone operation dropped in 1 round of periodic traffic" true;
+  case PERIODIC_LIMIT2:
+    cover "one of 2 operations dropped in 2 successive rounds of periodic traffic" true;
+  case PERIODIC_LIMIT3:
+    cover "one of 3 operations dropped in 4 successive rounds of periodic traffic" true;
+  case PERIODIC_LIMIT4:
+    cover "one of 4 operations dropped in 6 successive rounds of periodic traffic" true;
+  case PERIODIC_LIMIT5:
+    cover "one of 5 operations dropped in 8 successive rounds of periodic traffic" true;
+  case JITTER_LIMIT1:
+    cover "lone operation dropped in 1 pop interval of jittered traffic" true;
+  case JITTER_LIMIT2:
+    cover "one of 2 operations dropped in 2 pop intervals of jittered traffic" true;
+  case JITTER_LIMIT3:
+    cover "one of 3 operations dropped in 4 pop intervals of jittered traffic" true;
   end;
 end;
 
@@ -549,8 +597,7 @@ begin
       "state parity error is not reported";
   end;
 end;
-
-function bit(mask: mask_t; k: op_t): boolean;
+function bit(mask: mask_t; k: 0..PERIOD-1): boolean;
 begin
   return ((mask >> k) & 1) = 1;
 end;
@@ -560,7 +607,7 @@ var
   n: 0..PERIOD;
 begin
   n := 0;
-  for k: op_t do
+  for k: 0..PERIOD-1 do
     if bit(mask, k) then
       n := n + 1;
     end;
@@ -612,43 +659,44 @@ begin
 
   queue.count := 0;
   undefine queue.slot;
-  favored := (FAULT = 7) ? 1 : 0;
+  favored := (FAULT = 9) ? 1 : 0;
   tied := false;
+  for k: key_t do
+    marked[k] := false;
+    older[k] := false;
+  end;
   pushed := 0;
   popped := 0;
   dropped := 0;
   replays := 0;
-  for p: pipe_t do
-    for k: 0..IDS-1 do
-      losses[p][k] := 0;
-    end;
-    for k: op_t do
-      marked[p][k] := false;
-      older[p][k] := false;
-      streak[p][k] := 0;
-    end;
+  for o: op_t do
+    losses[o] := 0;
+    counted[o] := false;
+    streak[o] := 0;
   end;
 
-  -- place the operations of periodic traffic, one per phase and pipe
+  -- place the operations of periodic traffic, operations 2k and 2k + 1 at
+  -- phase k
   phase := 0;
-  held := false;
-  for k: op_t do
-    present[0][k] := (traffic = PERIODIC | traffic = JITTERED) & bit(arrangement0, k);
-    present[1][k] := (traffic = PERIODIC | traffic = JITTERED) & bit(arrangement1, k);
+  slow := 0;
+  countdown := 0;
+  for o: op_t do
+    present[o] := (traffic = PERIODIC | traffic = JITTERED)
+                  & bit(o % 2 = 0 ? arrangement0 : arrangement1, o / 2);
   end;
-  if traffic = JITTERED
-     & (members(arrangement0) > JITTER_PIPE0 | members(arrangement1) > JITTER_PIPE1) then
-    -- leave out larger arrangements by folding them into the idle one
-    for p: pipe_t do
-      for k: op_t do
-        present[p][k] := false;
-      end;
+
+  -- fold arrangements that are too large, or name a second operation at a
+  -- phase without a first, into the idle one
+  if (traffic = PERIODIC | traffic = JITTERED)
+     & ((exists k: 0..PERIOD-1 do bit(arrangement1, k) & !bit(arrangement0, k) end)
+        | members(arrangement0) + members(arrangement1)
+          > (traffic = JITTERED ? JITTER_OPS : PERIODIC_OPS)) then
+    for o: op_t do
+      present[o] := false;
     end;
   end;
-  for p: pipe_t do
-    for k: op_t do
-      waiting[p][k] := present[p][k] & k = 0;
-    end;
+  for o: op_t do
+    waiting[o] := present[o] & o / 2 = 0;
   end;
 
   -- count the covers of the parts that this run leaves out as reached
@@ -836,116 +884,168 @@ begin
   end;
 end;
 end;
-
 -- Error queue of both pipes, one clock cycle
 
-function mark_rank(p: pipe_t; id: op_t): 0..2;
+function key(p: pipe_t; o: op_t): key_t;
 begin
-  return older[p][id] ? 2 : (marked[p][id] ? 1 : 0);
+  return (FAULT = 6 | FAULT = 7) ? p * OPS + o : o;
 end;
 
-procedure queue_cycle(offer: offers_t; err_ready: boolean);
+function mark_rank(k: key_t): 0..2;
+begin
+  return older[k] ? 2 : (marked[k] ? 1 : 0);
+end;
+
+function any_older(): boolean;
+begin
+  return exists k: key_t do older[k] end;
+end;
+
+procedure queue_cycle(offer: offers_t; err_ready: boolean; var enter: flags_t; var popping: boolean);
 var
   free: 0..QUEUE;
   n: 0..QUEUE;
-  id: op_t;
-  reporting: array [pipe_t] of boolean;
+  kept: boolean;
+  reporting: flags_t;
+  drop: flags_t;
   rank: array [pipe_t] of 0..2;
-  contest: boolean;
-  tie: boolean;
-  winner: pipe_t;
-  loser: pipe_t;
-  lost: op_t;
-  enter: array [pipe_t] of boolean;
-  drop: array [pipe_t] of boolean;
-  popping: boolean;
-  before: marks_t;
+  order: array [pipe_t] of 0..2;
+  first: pipe_t;
+  p: pipe_t;
+  q: pipe_t;
+  k: key_t;
+  taken: 0..2;
+  plain: 0..2;
+  decided: boolean;
+  was_favored: pipe_t;
+  was_marked: marks_t;
+  was_older: marks_t;
   remain: boolean;
+  left: boolean;
+  others: 0..2;
 begin
   free := QUEUE - queue.count;
   n := queue.count;
+  was_marked := marked;
+  was_older := older;
+  was_favored := favored;
 
-  -- rank each report by the marks of its pipe and id
-  for p: pipe_t do
-    id := offer[p].op;
-    reporting[p] := offer[p].event = REPORT | offer[p].event = CROSSING;
-    rank[p] := mark_rank(p, id);
-    if FAULT = 6 then
-      rank[p] := 0;
-    elsif FAULT = 10 & rank[p] = 2 then
-      rank[p] := 1;
+  -- keep the last free entry while an older mark is left
+  left := any_older();
+  kept := left & FAULT != 6 & FAULT != 8;
+
+  -- rank each report by the mark of its id
+  for i: pipe_t do
+    reporting[i] := offer[i].event = REPORT | offer[i].event = CROSSING;
+    rank[i] := mark_rank(key(i, offer[i].op));
+    order[i] := rank[i];
+    if FAULT = 12 & order[i] = 2 then
+      order[i] := 1;
+    elsif FAULT = 13 & order[i] < 2 then
+      order[i] := 1 - order[i];
     end;
   end;
 
-  -- judge free space before the pop
-  contest := reporting[0] & reporting[1] & free = 1 & FAULT != 5;
-  tie := rank[0] = rank[1];
-  if tie then
-    winner := favored;
-  elsif rank[0] > rank[1] then
-    winner := 0;
+  -- take the reports in rank order, the favored pipe first between equal ranks
+  if order[0] = order[1] then
+    first := favored;
+  elsif order[0] > order[1] then
+    first := 0;
   else
-    winner := 1;
+    first := 1;
   end;
-  loser := 1 - winner;
-  lost := offer[loser].op;
-  for p: pipe_t do
-    enter[p] := reporting[p] & free >= 1 & !(contest & p = loser);
-    drop[p] := reporting[p] & !enter[p];
-  end;
-
-  if contest then
-    -- favor the other pipe after a tie
-    if tie then
-      if traffic = FREE & !tied then
-        assert winner = 0 "first tie after the reset does not favor pipe 0";
-        tied := true;
+  taken := 0;
+  plain := 0;
+  for turn: pipe_t do
+    p := (turn = 0) ? first : 1 - first;
+    enter[p] := false;
+    if reporting[p] & (taken < free | FAULT = 5 & free > 0) then
+      if rank[p] = 2 & FAULT != 16 then
+        enter[p] := true;
+      elsif plain < free - (kept ? 1 : 0) then
+        enter[p] := true;
+        plain := plain + 1;
       end;
-      favored := loser;
     end;
+    if enter[p] then
+      taken := taken + 1;
+    end;
+  end;
+  for i: pipe_t do
+    drop[i] := reporting[i] & !enter[i];
+  end;
 
-    -- check the ranks on free traffic
-    if traffic = FREE then
-      assert mark_rank(winner, offer[winner].op) >= mark_rank(loser, lost)
-        "report of lower rank wins a contest";
-      if older[loser][lost] then
-        assert losses[loser][lost] < IDS
-          "operation with an older mark loses more contests than the other pipe has operations";
-        losses[loser][lost] := losses[loser][lost] + 1;
-        if losses[loser][lost] = IDS then
-          reach(OLDER_LOSES_TO_EACH);
+  -- favor the other pipe when equal ranks decide which report enters
+  decided := reporting[0] & reporting[1] & order[0] = order[1] & enter[0] != enter[1];
+  if decided then
+    favored := 1 - favored;
+  end;
+
+  -- check the rule on free traffic
+  if traffic = FREE then
+    if reporting[0] & reporting[1] & rank[0] = rank[1] & enter[0] != enter[1] & !tied then
+      assert enter[0] "first tie after the reset does not favor pipe 0";
+      tied := true;
+    end;
+    assert (favored != was_favored)
+           = (reporting[0] & reporting[1] & rank[0] = rank[1] & enter[0] != enter[1])
+      "favored pipe changes other than when equal ranks decide";
+
+    for i: pipe_t do
+      q := 1 - i;
+      assert !(enter[i] & drop[q] & rank[i] < rank[q])
+        "report of lower rank enters while one of higher rank is dropped";
+      if drop[i] & rank[i] = 2 then
+        assert free = 0 | enter[q] & rank[q] = 2
+          "operation with an older mark is dropped while the queue has room for it";
+      end;
+    end;
+    others := 0;
+    for i: pipe_t do
+      if enter[i] & rank[i] < 2 then
+        others := others + 1;
+      end;
+    end;
+    assert !left | others = 0 | others < free
+      "report without an older mark takes the last free entry while an older mark is left";
+
+    -- count the pop intervals in which each operation with an older mark is dropped
+    for i: pipe_t do
+      if drop[i] & rank[i] = 2 & !counted[offer[i].op] then
+        assert losses[offer[i].op] < LOSSES
+          "operation with an older mark is dropped in 3 pop intervals";
+        losses[offer[i].op] := losses[offer[i].op] + 1;
+        counted[offer[i].op] := true;
+        if losses[offer[i].op] = LOSSES then
+          reach(OLDER_DROPPED_EACH_INTERVAL);
         end;
       end;
-      if rank[winner] = 2 & rank[loser] = 1 then
-        reach(OLDER_OVER_NEWER);
-      end;
     end;
 
-    if !enter[0] then
+    for i: pipe_t do
+      q := 1 - i;
+      if enter[i] & drop[q] then
+        if rank[i] = 2 & rank[q] = 1 then
+          reach(OLDER_OVER_NEWER);
+        elsif rank[i] = 1 & rank[q] = 0 then
+          reach(NEWER_OVER_NONE);
+        end;
+        if rank[i] = 2 & rank[q] = 2 & free > 0 then
+          reach(OLDER_BEHIND_OLDER);
+        end;
+      end;
+      if drop[i] & rank[i] < 2 & free > 0 & kept then
+        reach(KEPT_ENTRY);
+      end;
+    end;
+    if drop[0] & enter[1] then
       reach(PIPE0_DROPPED);
     end;
-    if !enter[1] & err_ready then
+    if drop[1] & err_ready & n > 0 then
       reach(PIPE1_DROPPED_AT_POP);
     end;
-  end;
-
-  -- count the successive rounds in which each operation is dropped
-  if held then
-    for p: pipe_t do
-      id := offer[p].op;
-      if enter[p] then
-        streak[p][id] := 0;
-      elsif drop[p] & traffic = PERIODIC then
-        assert streak[p][id] = 0 "operation dropped in two successive rounds";
-        streak[p][id] := 1;
-        reach(HELD_DROP);
-      elsif drop[p] & traffic = JITTERED then
-        assert streak[p][id] < STREAK "operation dropped in four successive rounds of jittered traffic";
-        streak[p][id] := streak[p][id] + 1;
-        if streak[p][id] = STREAK then
-          reach(JITTER_STREAK);
-        end;
-      end;
+    if decided & enter[1] then
+      reach(TIE_TO_PIPE1);
     end;
   end;
 
@@ -953,9 +1053,9 @@ begin
   popping := err_ready & n > 0;
   if popping then
     if traffic = FREE then
-      assert queue.slot[FAULT = 13 ? n - 1 : 0] = popped "report leaves out of order";
+      assert queue.slot[FAULT = 18 ? n - 1 : 0] = popped "report leaves out of order";
       popped := (popped + 1) % 8;
-      if FAULT != 13 then
+      if FAULT != 18 then
         for i: 0..QUEUE-2 do
           if i + 1 < n then
             queue.slot[i] := queue.slot[i + 1];
@@ -968,8 +1068,8 @@ begin
   end;
 
   -- append pipe 0's report ahead of pipe 1's
-  for p: pipe_t do
-    if enter[p] then
+  for i: pipe_t do
+    if enter[i] then
       assert n < QUEUE "queue overflows";
       if traffic = FREE then
         queue.slot[n] := pushed;
@@ -979,132 +1079,249 @@ begin
     end;
   end;
   queue.count := n;
-  if FAULT = 15 & popping & enter[0] & enter[1] then
+  if FAULT = 20 & popping & enter[0] & enter[1] then
     queue.count := n + 1;
   end;
-  if traffic = FREE & !(FAULT = 14 & contest) then
-    dropped := (dropped + (drop[0] ? 1 : 0) + (drop[1] ? 1 : 0)) % 8;
-  end;
   if traffic = FREE then
+    for i: pipe_t do
+      if drop[i] & !(FAULT = 19 & enter[1 - i]) then
+        dropped := (dropped + 1) % 8;
+      end;
+    end;
     replays := (replays + (reporting[0] ? 1 : 0) + (reporting[1] ? 1 : 0)) % 8;
   end;
 
-  -- set and clear the marks
-  for p: pipe_t do
-    id := offer[p].op;
-    if drop[p] & offer[p].event = REPORT then
-      marked[p][id] := true;
+  -- set the marks, then clear them
+  for i: pipe_t do
+    if drop[i] & offer[i].event = REPORT then
+      marked[key(i, offer[i].op)] := true;
     end;
-    if drop[p] & offer[p].event = CROSSING then
+    if drop[i] & offer[i].event = CROSSING then
       reach(CROSSING_DROPPED);
     end;
-    if enter[p] & FAULT != 11 | offer[p].event = DONE | offer[p].event = CROSSING then
-      marked[p][id] := false;
-      if traffic = FREE then
-        losses[p][id] := 0;
+  end;
+  for i: pipe_t do
+    if enter[i] & FAULT != 14 | offer[i].event = DONE & FAULT != 17 | offer[i].event = CROSSING then
+      marked[key(i, offer[i].op)] := false;
+    end;
+  end;
+
+  -- check each mark against the events of the cycle. The clear on entry is
+  -- left to the count of pop intervals, which fails without it.
+  if traffic = FREE then
+    for o: op_t do
+      k := key(0, o);
+      if exists i: pipe_t do offer[i].event != QUIET & offer[i].op = o end then
+        for i: pipe_t do
+          if offer[i].event != QUIET & offer[i].op = o then
+            assert (drop[i] & offer[i].event = REPORT -> marked[k])
+                   & (offer[i].event = DONE | offer[i].event = CROSSING -> !marked[k])
+                   & (marked[k] & !was_marked[k] -> drop[i] & offer[i].event = REPORT)
+              "mark does not follow the events of its operation";
+          end;
+        end;
+      else
+        assert marked[k] = was_marked[k] "mark does not follow the events of its operation";
       end;
     end;
   end;
 
   -- promote every mark once no older mark is left
-  before := older;
   remain := false;
-  for p: pipe_t do
-    for k: op_t do
-      older[p][k] := older[p][k] & (marked[p][k] | FAULT = 12);
-      remain := remain | older[p][k];
-    end;
+  for j: key_t do
+    older[j] := older[j] & (marked[j] | FAULT = 15);
+    remain := remain | older[j];
   end;
-  if !remain & FAULT != 8 | FAULT = 9 then
+  if !remain & FAULT != 10 | FAULT = 11 then
     older := marked;
   end;
   if remain then
-    assert forall p: pipe_t do forall k: op_t do older[p][k] -> before[p][k] end end
+    assert forall j: key_t do older[j] -> was_older[j] end
       "older generation gains a member while older marks remain";
+  end;
+
+  -- start the count again when the older mark is gone, and each pop interval
+  if traffic = FREE then
+    for o: op_t do
+      if !older[key(0, o)] then
+        losses[o] := 0;
+        counted[o] := false;
+      elsif popping then
+        counted[o] := false;
+      end;
+    end;
   end;
 end;
 
--- Free traffic: any event of two operations per pipe in every cycle
+-- Free traffic: any event of IDS operations on either pipe in every cycle,
+-- one pipe for each operation in a cycle
 
 ruleset event0: event_t; id0: 0..IDS-1; event1: event_t; id1: 0..IDS-1; err_ready: boolean do
 rule "free queue cycle"
   traffic = FREE
   & (event0 = QUIET -> id0 = 0)
   & (event1 = QUIET -> id1 = 0)
+  & (event0 != QUIET & event1 != QUIET -> id0 != id1)
 ==>
 var
   offer: offers_t;
+  enter: flags_t;
+  popping: boolean;
 begin
   offer[0].event := event0;
   offer[0].op := id0;
   offer[1].event := event1;
   offer[1].op := id1;
-  queue_cycle(offer, err_ready);
+  queue_cycle(offer, err_ready, enter, popping);
 end;
 end;
 
--- Periodic traffic: every operation reports once a round
-
--- operation that reached its phase the given number of cycles ago
-function behind(cycles: 0..LATE): op_t;
-begin
-  return (phase + PERIOD - cycles) % PERIOD;
-end;
+-- Periodic traffic: every operation reports once a round, on either pipe
 
 function last_chance(): 0..LATE;
 begin
   return traffic = JITTERED ? LATE : 0;
 end;
 
--- A choice up to LATE reports the waiting operation whose phase was that
--- many cycles ago, and LATE + 1 reports nothing. The operation at its last
--- chance must report.
-function may_report(p: pipe_t; choice: 0..LATE+1): boolean;
+-- choice OPS reports nothing
+function may_report(choice: 0..OPS): boolean;
 begin
-  if choice > last_chance() then
-    return choice = LATE + 1 & !waiting[p][behind(last_chance())];
-  end;
-  return waiting[p][behind(choice)]
-         & (choice = last_chance() | !waiting[p][behind(last_chance())]);
+  return choice = OPS | waiting[choice];
 end;
 
--- Consumer 0 holds err_ready low, 1 raises it, and 2 raises it for the rest
--- of the run.
-ruleset choice0: 0..LATE+1; choice1: 0..LATE+1; consumer: 0..2 do
+-- operations at their last chance must report
+function covered(choice0: 0..OPS; choice1: 0..OPS): boolean;
+var
+  o: op_t;
+begin
+  for slot: 0..1 do
+    o := 2 * ((phase + PERIOD - last_chance()) % PERIOD) + slot;
+    if waiting[o] & choice0 != o & choice1 != o then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function population(): 0..OPS;
+var
+  n: 0..OPS;
+begin
+  n := 0;
+  for o: op_t do
+    if present[o] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A lone operation can still meet a queue filled before the consumer was held.
+function streak_limit(): 1..STREAK;
+begin
+  return population() < 2 ? 1 : 2 * (population() - 1);
+end;
+
+procedure reach_limit();
+begin
+  if traffic = PERIODIC then
+    switch population()
+    case 1: reach(PERIODIC_LIMIT1);
+    case 2: reach(PERIODIC_LIMIT2);
+    case 3: reach(PERIODIC_LIMIT3);
+    case 4: reach(PERIODIC_LIMIT4);
+    case 5: reach(PERIODIC_LIMIT5);
+    end;
+  else
+    switch population()
+    case 1: reach(JITTER_LIMIT1);
+    case 2: reach(JITTER_LIMIT2);
+    case 3: reach(JITTER_LIMIT3);
+    end;
+  end;
+end;
+
+-- Consumer 0 holds err_ready low and 1 raises it. A consumer c of 2 or more
+-- raises it in this cycle and then once every c - 1 cycles for the rest of
+-- the run. While held, the consumer is given as 0.
+ruleset consumer: 0..SLOWEST+1; choice0: 0..OPS; choice1: 0..OPS do
 rule "periodic queue cycle"
   (traffic = PERIODIC | traffic = JITTERED)
-  & may_report(0, choice0) & may_report(1, choice1)
-  & (held -> consumer = 2)
+  & (slow != 0 -> consumer = 0)
+  & (choice0 = choice1 -> choice0 = OPS)
+  & may_report(choice0) & may_report(choice1)
+  & covered(choice0, choice1)
 ==>
 var
   offer: offers_t;
+  enter: flags_t;
+  popping: boolean;
+  err_ready: boolean;
+  o: op_t;
 begin
   for p: pipe_t do
     offer[p].event := QUIET;
     offer[p].op := 0;
   end;
-  if choice0 <= LATE then
+  if choice0 < OPS then
     offer[0].event := REPORT;
-    offer[0].op := behind(choice0);
+    offer[0].op := choice0;
+    waiting[choice0] := false;
   end;
-  if choice1 <= LATE then
+  if choice1 < OPS then
     offer[1].event := REPORT;
-    offer[1].op := behind(choice1);
+    offer[1].op := choice1;
+    waiting[choice1] := false;
   end;
-  for p: pipe_t do
-    if offer[p].event = REPORT then
-      waiting[p][offer[p].op] := false;
-    end;
+  if consumer > 1 then
+    slow := consumer - 1;
+    countdown := 0;
   end;
+  err_ready := (slow = 0) ? consumer = 1 : countdown = 0;
 
-  queue_cycle(offer, consumer != 0);
-  held := consumer = 2;
+  queue_cycle(offer, err_ready, enter, popping);
+
+  -- count the successive rounds, or in jittered traffic the pop intervals,
+  -- in which each operation is dropped
+  if slow != 0 then
+    for p: pipe_t do
+      o := offer[p].op;
+      if offer[p].event = REPORT & enter[p] then
+        streak[o] := 0;
+        counted[o] := false;
+      elsif offer[p].event = REPORT & traffic = PERIODIC then
+        assert streak[o] < streak_limit()
+          "operation dropped in more than max(1, 2 (n - 1)) successive rounds of periodic traffic";
+        streak[o] := streak[o] + 1;
+        if streak[o] = streak_limit() then
+          reach_limit();
+        end;
+      elsif offer[p].event = REPORT & !counted[o] then
+        assert streak[o] < streak_limit()
+          "operation dropped in more than max(1, 2 (n - 1)) pop intervals of jittered traffic";
+        streak[o] := streak[o] + 1;
+        counted[o] := true;
+        if streak[o] = streak_limit() then
+          reach_limit();
+        end;
+      end;
+      if offer[p].event = REPORT & !enter[p] & slow = SLOWEST then
+        reach(SLOW_DROP);
+      end;
+    end;
+    if popping then
+      for j: op_t do
+        counted[j] := false;
+      end;
+    end;
+    countdown := (countdown = 0) ? slow - 1 : countdown - 1;
+  end;
 
   -- start the next phase
   phase := (phase + 1) % PERIOD;
-  for p: pipe_t do
-    if present[p][phase] then
-      waiting[p][phase] := true;
+  for j: op_t do
+    if present[j] & j / 2 = phase then
+      waiting[j] := true;
     end;
   end;
 end;
@@ -1120,12 +1337,12 @@ invariant "queue holds what was pushed and not popped"
   traffic != FREE | (popped + queue.count) % 8 = pushed;
 
 invariant "every older mark is also a mark"
-  traffic = LOOKUPS | forall p: pipe_t do forall k: op_t do older[p][k] -> marked[p][k] end end;
+  traffic = LOOKUPS | forall k: key_t do older[k] -> marked[k] end;
 
 invariant "marks become older once no older mark is left"
   traffic = LOOKUPS
-  | (exists p: pipe_t do exists k: op_t do older[p][k] end end)
-  | !(exists p: pipe_t do exists k: op_t do marked[p][k] end end);
+  | (exists k: key_t do older[k] end)
+  | !(exists k: key_t do marked[k] end);
 
 cover "lookup with C1 = W of a TLB command"
   PART > 1 | c2.valid & !c2.early & c2.tlb_lost;
