@@ -43,20 +43,28 @@ integration notes*.
      - ``resP_cause`` is added. The issue unit resends every replayed
        operation and splits a crossing one. Reports carry the operation tag
        and serve as a log and a request channel, so a dropped report costs
-       one more replay. When one queue entry is free and both pipes report,
-       a report whose operation was dropped before ranks first, by dropped
-       marks of each pipe and id in two generations.
+       one more replay. Each ``issP_id`` has one dropped mark, shared by
+       both pipes, in two generations, and while an older mark is left the
+       last free queue entry is kept for a report with an older mark. An
+       operation keeps its id until it completes or is split, and no two
+       operations in flight share one.
      - Sizes and crossings run with ``err_ready`` held low, in which every
-       operation completes after its resends. Runs ``report_starve`` and
-       ``report_phases`` keep one queue entry free against reports of both
-       pipes, and every operation completes. The formal check
-       ``queue_marks`` proves the marks and ranks on the RTL. The message
-       model checks that no operation is replayed for ever, with one
-       pending report. The pipeline model checks, with two operations per
-       pipe and free traffic, that an operation with an older mark loses at
-       most two contests, and with a round of 4 cycles and every
-       arrangement of phases, that no operation is dropped in two
-       successive rounds while ``err_ready`` is high.
+       operation completes after its resends. Runs ``report_starve``,
+       ``report_phases``, ``report_slow`` (a consumer that takes one report
+       in every 7 cycles) and ``report_handover`` (an operation resent on
+       the other pipe) hold TLB and directory entries for operations whose
+       reports meet a full or nearly full queue, and every operation
+       completes; the last three also run with ``DIR_WAYS`` = 6. The formal
+       check ``queue_marks`` proves the marks, ranks and kept entry on the
+       RTL. The message model checks that no operation is replayed for
+       ever, with one pending report. The pipeline model checks, for 3
+       operations on free traffic, that an operation with an older mark is
+       dropped in at most 2 intervals between transfers, and for up to 5
+       operations in a round of 4 cycles, resent on either pipe, with a
+       consumer that takes a report once every 1 to 4 cycles, that no
+       operation is dropped in more than max(1, 2 (n - 1)) successive rounds
+       for n operations. No bound is checked for the design's period of 7
+       and its 64 ids.
    * - R3
      - The directory state flip-flops (valid, absolute bits 13:12) had no
        check. An upset in abs12 of a valid way gives a clean match for
