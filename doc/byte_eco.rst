@@ -248,11 +248,15 @@ to ``build/lsu_byte_eco``.
 Results
 =======
 
-The ``make signoff`` of commit 9150133 stopped in this level's stage on the
-layout of the current RTL, and the level's targets of ``make signoff``, run
-again in the same build folder with the stage of commit 0403932, gave
-``SIGNOFF PASS lsu_byte_eco``. The figures below come from that run (the
-run record *Rebuild with dropped marks in the error queue*). On earlier
+On the layout of the current RTL (the ``make signoff`` of commit fabffa3,
+run record *Rebuild with dropped marks by operation id*) the stage stops
+with one M3 corner spacing marker left at a via landing of a rewired net,
+which stretching its patch does not clear, so this level is not signed off
+at the current RTL. The figures below are of release 1.3's layout: the
+``make signoff`` of commit 9150133 stopped in this level's stage, and the
+level's targets of ``make signoff``, run again in the same build folder with
+the stage of commit 0403932, gave ``SIGNOFF PASS lsu_byte_eco`` (the run
+record *Rebuild with dropped marks in the error queue*). On earlier
 layouts the same change is in the run records *Release 1.1* and *Rebuild
 with the corrected queue and register-port handshake*.
 

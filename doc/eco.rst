@@ -204,11 +204,11 @@ Results
 
 The figures of the placed and globally routed copies come from development
 copies. The last row is the ECO level of the ``make signoff`` of commit
-9150133, on the layout of the current RTL (the run record *Rebuild with
-dropped marks in the error queue*); the row above it is the same level on
-an earlier layout (``make signoff`` of c6f347f). The ``make eco-bench`` row
-is of commit 9150133 and the ``make eco-bench-frozen`` row of commit
-0403932, whose testbench is the same.
+fabffa3, on the layout of the current RTL (the run record *Rebuild with
+dropped marks by operation id*); the rows above it are the same level on
+earlier layouts (``make signoff`` of c6f347f and of 9150133). The ``make
+eco-bench`` row is of commit fabffa3 and the ``make eco-bench-frozen`` row
+of commit 0403932, whose testbench had the runs named there.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,8 @@ is of commit 9150133 and the ``make eco-bench-frozen`` row of commit
    * - Run
      - Result
    * - ``make eco-bench``
-     - 14 of 14 runs pass on the patched RTL.
+     - 20 of 20 runs pass on the patched RTL (17 of the 8-way build, 3 of
+       the 6-way build).
    * - ``make eco-bench-frozen``
      - 10 of 14 runs fail on the frozen RTL, each on ``resP_parity`` of a
        sign-extended negative load. The ``ecc``, ``report_starve`` and both
@@ -259,9 +260,18 @@ is of commit 9150133 and the ``make eco-bench-frozen`` row of commit
        slack at SS +14.2 ps before and +13.8 ps after, worst hold slack at
        FF +12.7 ps before and after; the sign-off run reads +17.9 ps and
        +12.7 ps. The Vt swap had nothing to do.
+   * - Signed-off routed database, the ``make signoff`` of fabffa3
+     - 20 added, 14 changed, 0.075% of 45,184 cells without fill and
+       taps (0.013% of 254,830 instances). Detailed routing of the touched
+       and trunk nets left 0 violations; the sign-off command counts 51
+       rerouted nets. Extracted, through a SPEF per corner: worst setup
+       slack at SS +10.8 ps before and +11.2 ps after, worst hold slack at
+       FF +15.8 ps before and +15.6 ps after, as the sign-off run reads.
+       Slack at the changed registers is at least +177.7 ps (setup) and
+       +64.8 ps (hold). The Vt swap had nothing to do.
 
 The sign-off verdict of ``lsu_eco`` and the figures of its own checks are
 in the run records *Clock targets met, and an ECO that keeps the wires*,
 *Whole make signoff of the wire-keeping ECO*, *Closure under the frozen
-outline* and, for the current layout, *Rebuild with dropped marks in the
-error queue*.
+outline*, *Rebuild with dropped marks in the error queue* and, for the
+current layout, *Rebuild with dropped marks by operation id*.
