@@ -290,3 +290,23 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 45,916 lsu, 45,936 lsu_eco and lsu_byte_eco
      - 7,256 lsu, 7,258 lsu_eco and lsu_byte_eco
+   * - Dropped marks by operation id: make gds in a fresh clone, then make signoff of the commit named (runs/020)
+     - bb9f0d4 (to GDS), fabffa3
+     - GDS, own checks at lsu and lsu_eco, SIGNOFF PASS for lsu (28 checks) and lsu_eco (29), goals judged; the byte sign ECO stage failed on one M3 corner spacing marker, so lsu_byte_eco is open
+     - +10.8 lsu, +11.2 lsu_eco (sign-off)
+     - 0
+     - +15.8 lsu, +15.6 lsu_eco at FF, both modes (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 45,148 lsu, 45,168 lsu_eco
+     - 7,160 lsu, 7,162 lsu_eco
+   * - signoff run --release on the databases of the row above (runs/020)
+     - fabffa3
+     - SIGNOFF PASS for lsu (29 checks) and lsu_eco (30) with --release, nothing open
+     - +10.8 lsu, +11.2 lsu_eco (sign-off)
+     - 0
+     - +15.8 lsu, +15.6 lsu_eco at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 45,148 lsu, 45,168 lsu_eco
+     - 7,160 lsu, 7,162 lsu_eco

@@ -1,19 +1,19 @@
 name,figure,value
 lsu,bench_load_latency_cycles,6
 lsu,bench_ops_per_cycle,2
-lsu,cell_area_um2,7255.63
+lsu,cell_area_um2,7159.76
 lsu,core_area_um2,18686.3
 lsu,die_area_um2,19530.8
-lsu,excepted_endpoints,15308
+lsu,excepted_endpoints,15056
 lsu,exceptions,20
-lsu,hold_slack_ns,0.012673
+lsu,hold_slack_ns,0.015806
 lsu,max_delays_ns,16.111
 lsu,period_ns,1.111
-lsu,power_mw,95.6206
-lsu,setup_slack_ns,0.019795
-lsu,synth_cells,35467
-lsu,timed_endpoints,33982
-lsu,wire_length_um,346513
+lsu,power_mw,95.5123
+lsu,setup_slack_ns,0.010803
+lsu,synth_cells,35058
+lsu,timed_endpoints,33474
+lsu,wire_length_um,348293
 lsu_byte_eco,bench_load_latency_cycles,6
 lsu_byte_eco,bench_ops_per_cycle,2
 lsu_byte_eco,cell_area_um2,7258.2
@@ -32,17 +32,17 @@ lsu_byte_eco,timed_endpoints,33982
 lsu_byte_eco,wire_length_um,347778
 lsu_eco,bench_load_latency_cycles,6
 lsu_eco,bench_ops_per_cycle,2
-lsu_eco,cell_area_um2,7258.2
+lsu_eco,cell_area_um2,7162.32
 lsu_eco,core_area_um2,18686.3
 lsu_eco,die_area_um2,19530.8
-lsu_eco,eco_instance_change_pct,0.0870777
-lsu_eco,excepted_endpoints,15308
+lsu_eco,eco_instance_change_pct,0.0885583
+lsu_eco,excepted_endpoints,15056
 lsu_eco,exceptions,20
-lsu_eco,hold_slack_ns,0.012737
+lsu_eco,hold_slack_ns,0.015627
 lsu_eco,max_delays_ns,16.111
 lsu_eco,period_ns,1.111
-lsu_eco,power_mw,95.6286
-lsu_eco,setup_slack_ns,0.017944
-lsu_eco,synth_cells,35319
-lsu_eco,timed_endpoints,33982
-lsu_eco,wire_length_um,347266
+lsu_eco,power_mw,95.5218
+lsu_eco,setup_slack_ns,0.011152
+lsu_eco,synth_cells,35033
+lsu_eco,timed_endpoints,33474
+lsu_eco,wire_length_um,349101

@@ -15,83 +15,78 @@ in ASAP7 at 900 MHz with 16 SRAM macros (8 x fakeram7_128x64 for the TLBs,
 
 ## Status
 
-Three levels are signed off: the block `lsu`, its extension parity ECO
-`lsu_eco`, and the metal-only byte sign-extension ECO `lsu_byte_eco` on top
-of it. They were laid out anew after the error queue's choice between the
-pipes' reports was changed to rank each report by the dropped marks of its
-operation. `make gds` of commit 69152e3 filled an empty build folder in a
-clone beside the checkout, and `make signoff` of commit 9150133 in the same
-folder (the commits between change no input of a layout stage) gave
-**`SIGNOFF PASS lsu`** (28 checks) and **`SIGNOFF PASS lsu_eco`** (29), with
-the project's own checks and their planted faults passing at both levels.
-Its byte sign ECO stage stopped at a rule marker that it could not repair;
-with the stage mended (0403932), the byte level's targets of `make signoff`,
-run again in the same folder, gave **`SIGNOFF PASS lsu_byte_eco`**
-(29) and its own checks passed. The record
-[Rebuild with dropped marks in the error queue](runs/019_queue_marks.rst)
+Two of the three levels are signed off at the current RTL: the block
+`lsu` and its extension parity ECO `lsu_eco`. The third, the metal-only
+byte sign-extension ECO `lsu_byte_eco` on top of them, is open. The levels
+were laid out anew after the error queue's dropped marks were
+changed to one mark per operation id, shared by both pipes, with the last
+free entry kept for an operation whose mark is older. `make gds` of commit
+bb9f0d4 filled an empty build folder in a clone beside the checkout, and
+`make signoff` of commit fabffa3 in the same folder (the commits between
+change no input of a layout stage) gave **`SIGNOFF PASS lsu`** (28 checks)
+and **`SIGNOFF PASS lsu_eco`** (29), with the project's own checks and
+their planted faults passing at both levels, and `signoff run ...
+--release` then gave **`SIGNOFF PASS`** at both (29 and 30 checks). The
+byte sign ECO stage stopped on the new layout at one M3 corner spacing
+marker between a via landing of a rewired net and a kept wire, which its
+patch stretching does not clear, so `lsu_byte_eco` has no database at this
+RTL and is not signed off; its last sign-off is release 1.3's. The record
+[Rebuild with dropped marks by operation id](runs/020_queue_by_id.rst)
 gives these runs, and every figure below comes from them unless its row
 names another run.
 Open: nothing in `signoff/pending`. Estimates and limits of what was
 checked: SRAM paths, power and IR drop rest on the macros' typical-only
 views and stated power; the kit has no antenna rules and no LVS deck; DRC
 judges the sample that the sign-off command draws; two mutants survive that
-no interface-legal stimulus tells apart; setup repair left one run of 39
-buffers on a scan link (see the record). CI (`.ci/run`) passed on clean
-clones of eed999e, 0403932 and 1810c66 (10 passed, 0 failed each), with an
-empty HOME; the commits after 0403932 change records, documents and
-comments only.
+no interface-legal stimulus tells apart; the queue's bound on dropped
+reports is checked by the protocol model for small sizes only (see the
+record). CI (`.ci/run`) passed on clean clones of db75c47 and fabffa3 (10
+passed, 0 failed each), with an empty HOME; the commits after fabffa3
+change records and documents only.
 
 ## Releases
 
-Release 1.3 is commit 15e2e5b, which adds the record
-[Rebuild with dropped marks in the error queue](runs/019_queue_marks.rst)
-to the runs of commits 9150133 and 0403932 (the byte level). With one free entry in the error queue and a
-report from each pipe, the report whose operation was dropped before now
-enters, by marks of each pipe and id in two generations, where release 1.2
-let the pipes take turns and could drop the same two operations in every
-round of replays (*Erromango-LSU interface*, section Queue full). The
-interface again allows `rp_clk` to run or stop during a core reset, once
-the power-up rule has been met (section Resets). The layout was built anew
-from the new RTL. Both ECOs' scripts and patches run on it, so none is left
-unused. On the databases of those runs, `signoff run ... --release` gave **`SIGNOFF PASS`** at all three levels (29
-checks for `lsu`, 30 for `lsu_eco` and 30 for `lsu_byte_eco`), and
-`make handoff eco-handoff byte-eco-handoff` wrote every view
-([hand-off note](doc/handoff.rst)).
+No release is named at the current RTL, because `lsu_byte_eco`, whose
+layout gives the masks, is open (see Status). Both ECOs' scripts and
+patches are still needed on the new layout, and none is left unused.
 
-Release 1.2 is commit f72a6e2
+Release 1.3 is commit 15e2e5b
+([Rebuild with dropped marks in the error queue](runs/019_queue_marks.rst)),
+release 1.2 is commit f72a6e2
 ([Rebuild with the corrected queue and register-port handshake](runs/018_rtl_corrections.rst)),
 release 1.1 is commit cb583ba ([Release 1.1](runs/017_release_1_1.rst)),
 and release 1.0 is commit e0ca334 ([Release 1.0](runs/015_release.rst)).
-Release 1.2 carries the queue fault that release 1.3 corrects, and releases
-1.0 and 1.1 carry the three faults that release 1.2 corrects. Only the main branch lands, so releases are named by commit, not
-by tag.
+Release 1.3 carries the two queue faults that the current RTL corrects,
+release 1.2 the one that release 1.3 corrects, and releases 1.0 and 1.1 the three
+faults that release 1.2 corrects. Only the main branch lands, so releases
+are named by commit, not by tag.
 
 ## Targets
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock `clk` | 1,111 ps at SS, 33 ps setup and 8 ps hold uncertainty, 5% derate | func: +19.8 ps setup at SS, +12.7 ps hold at FF; shift: +5.30 ns setup, +12.7 ps hold (`lsu`) |
-| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +12.7 ps (`lsu`), +12.7 ps (`lsu_eco`), +12.7 ps (`lsu_byte_eco`) |
-| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,619 ps setup at SS, +18.2 ps hold at FF; crossings bounded to 1,111 ps keep +432 ps (path tables of the `lsu` sign-off database, see the record) |
+| Core clock `clk` | 1,111 ps at SS, 33 ps setup and 8 ps hold uncertainty, 5% derate | func: +10.8 ps setup at SS, +15.8 ps hold at FF; shift: +5.30 ns setup, +15.8 ps hold (`lsu`) |
+| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +15.8 ps (`lsu`), +15.6 ps (`lsu_eco`); `lsu_byte_eco` open |
+| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,594.5 ps setup at SS, +18.4 ps hold at FF (path tables of the `lsu` sign-off database, see the record); crossings bounded to 1,111 ps pass the sign-off slack check |
 | Throughput | 2.0 operations per cycle | 2.000 |
 | Load latency | 6 cycles at most | 6 |
-| Clock insertion | 350 ps at SS, every sink (target 300) | 300.3 ps (extracted) |
-| Clock skew | 80 ps at SS, every sink (target 60) | 58.5 ps (extracted) |
-| Clock-pin slew at TT | 60 ps | 42.5 ps |
+| Clock insertion | 350 ps at SS, every sink (target 300) | 292.4 ps (extracted) |
+| Clock skew | 80 ps at SS, every sink (target 60) | 57.8 ps (extracted) |
+| Clock-pin slew at TT | 60 ps | 57.4 ps |
 | Outline | die at most 19,531 um2 (goal) | 98.82 x 197.64 um, 19,531 um2; core 96.66 x 193.32 um |
-| Starting utilization | 53% | 53.9% (floorplan check, target 53 +- 1) |
-| Final utilization | | 64.9% with the macros (7,256 um2 of cells, 4,762 um2 of macros) |
-| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 346,513 um |
+| Starting utilization | 53% | 53.6% (floorplan check, target 53 +- 1) |
+| Final utilization | | 64.4% with the macros (7,160 um2 of cells, 4,762 um2 of macros) |
+| Routing | M2 to M7 signals, no violation | 0 overflow, 0 router violations, 348,293 um |
 | DRC | kit deck clean | 0 judged markers; the command's deck ran on its sample of 40 of 200 windows |
-| Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.62 mW (estimates: macro power as stated) |
-| SLVT share | 28% of cells at most | 0.7% (343 of 45,916) |
-| Placed cells | about 48,000 (estimate) | 45,916 |
-| Worst slew | 320 ps | 301.5 ps at FF, 300.1 ps at SS |
-| Scan | 16 chains, 15 on clk within 10% | 15 x 483 to 484 on clk, 76 on rp_clk; shift passes on the final netlist |
+| Static IR drop | 3% per rail | 0.69% (4.83 mV) at 95.51 mW (estimates: macro power as stated) |
+| SLVT share | 28% of cells at most | 0.6% of 45,148 cells |
+| Placed cells | about 48,000 (estimate) | 45,148 |
+| Worst slew | 320 ps | 313.9 ps at SS, 307.8 ps at FF |
+| Scan | 16 chains, 15 on clk within 10% | 15 x 474 to 475 on clk, 76 on rp_clk; shift passes on the final netlist |
 | Line and branch coverage | 90% | 100% lines, 98.7% branches |
 | Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 |
-| ECO | under 1% of instances; pins, outline and macros kept | 0.087% (20 added, 14 rewired), 43 rerouted nets; frozen check passed; clock insertion 300.6 ps, skew 58.7 ps |
-| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | 0 added, 14 rewired (0.030%), 22 rerouted nets, every other wire held; frozen check (base layers, V7 to M9) passed; sign path +65.9 ps (pipe 0) and +109.4 ps (pipe 1) at SS (the stage's path report, which the sign-off report does not list); hold +12.7 ps at FF before and after; clock insertion 300.7 ps, skew 58.8 ps |
+| ECO | under 1% of instances; pins, outline and macros kept | 0.089% (20 added, 14 rewired), 51 rerouted nets; frozen check passed; clock insertion 292.7 ps, skew 58.2 ps |
+| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | open at the current RTL: the stage rewired 14 cells and 22 nets, and one M3 corner spacing marker at a via landing of net `_21124_` is left after 4 rounds; signed off on release 1.3's layout (0.030%, 22 nets) |
 
 ## Running
 
@@ -116,9 +111,9 @@ testbench on a copy with both ECOs' patches (`make byte-eco-bench`).
 `make bench` runs the testbench alone.
 
 `make signoff` (outside CI, about two and a half hours at eight threads:
-`make gds` of 69152e3 took 56 min from an empty build folder, the rest of
-`make signoff` of 9150133 82 min on eight cores up to its failed byte sign
-ECO stage, and the byte level's targets 51 min more) builds the design to GDS (synthesis, floorplan,
+`make gds` of bb9f0d4 took 56 min from an empty build folder, and the rest
+of `make signoff` of fabffa3 96 min on eight cores up to its failed byte
+sign ECO stage) builds the design to GDS (synthesis, floorplan,
 placement, clock tree, routing, finish with the hold repair on the routed
 database and the Vt swap, GDS stream), runs the project's own checks on the
 final layout and their planted faults, then `signoff run signoff/lsu.toml
@@ -140,7 +135,7 @@ project does not check what `signoff` checks; its own scripts cover what the
 specification asks beyond it (scan shift through every chain, four-state
 reset, clock insertion and skew over every sink, floorplan and scan targets,
 SLVT share, and the formal checks of the register-port reset race, the read
-data hold and the error queue's marks and contests).
+data hold and the error queue's marks and kept entry).
 
 ## Layout of the repository
 
