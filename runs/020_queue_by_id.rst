@@ -224,6 +224,9 @@ stage therefore wrote no database, and ``lsu_byte_eco`` is open at this
 RTL; its patches and scripts are unchanged. A mend would have to route the
 net away from that via position, and none was tried.
 
+``runs/final_layout.png`` is the ``lsu`` layout of this run, the picture
+that the finish stage drew, scaled to 400 pixels wide.
+
 Not run or not checked
 ----------------------
 
