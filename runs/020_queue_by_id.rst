@@ -126,7 +126,7 @@ The runs
      - db75c47
      - 17 runs of the 8-way build and 3 of the 6-way build pass
    * - CI (``.ci/run``), clean clones, empty HOME
-     - db75c47, fabffa3
+     - db75c47, fabffa3, 2bb915a
      - 10 passed, 0 failed each
 
 Figures

@@ -40,9 +40,9 @@ views and stated power; the kit has no antenna rules and no LVS deck; DRC
 judges the sample that the sign-off command draws; two mutants survive that
 no interface-legal stimulus tells apart; the queue's bound on dropped
 reports is checked by the protocol model for small sizes only (see the
-record). CI (`.ci/run`) passed on clean clones of db75c47 and fabffa3 (10
-passed, 0 failed each), with an empty HOME; the commits after fabffa3
-change records and documents only.
+record). CI (`.ci/run`) passed on clean clones of db75c47, fabffa3 and
+2bb915a (10 passed, 0 failed each), with an empty HOME; the commits after
+2bb915a change the layout picture and the run record only.
 
 ## Releases
 
