@@ -26,7 +26,9 @@ that no two operations in flight share one. The RTL holds 128 mark
 flip-flops in ``lsu_replay_ctrl`` instead of 256 (7,201 flip-flops in all,
 from 7,329).
 
-Tests that fail before the change:
+Tests that fail before the change (the runs on the old queue used the
+RTL and reference model of c71a537 with the testbench of f92e70a, in a copy
+of the tree outside the checkout):
 
 - Testbench run ``report_handover`` (the first case, O moving from pipe 1 to
   pipe 0). On the queue of c71a537 it ends with ``BENCH FAIL 0 of 10
@@ -123,8 +125,9 @@ The runs
        free queue traffic 60,864, periodic 1,025,493, jittered 685,581);
        ``make -C model faults`` ran inside ``make signoff`` above
    * - ``bash tb/run.sh`` in the working checkout
-     - db75c47
-     - 17 runs of the 8-way build and 3 of the 6-way build pass
+     - db75c47, and again with the 6-way file list built by a plain loop
+       (the commit after adaa6e9)
+     - 17 runs of the 8-way build and 3 of the 6-way build pass, each time
    * - CI (``.ci/run``), clean clones, empty HOME
      - db75c47, fabffa3, 2bb915a
      - 10 passed, 0 failed each

@@ -94,7 +94,14 @@ if ! grep -q '^  parameter int DIR_WAYS = 6$' "$build_ways6/rtl/erromango_lsu.sv
   echo "build failed: no DIR_WAYS default of 8 in rtl/erromango_lsu.sv"
   exit 1
 fi
-rtl=("${rtl[@]/#rtl\/erromango_lsu.sv/$build_ways6/rtl/erromango_lsu.sv}")
+ways6_rtl=()
+for file in "${rtl[@]}"; do
+  if [ "$file" = rtl/erromango_lsu.sv ]; then
+    file=$build_ways6/rtl/erromango_lsu.sv
+  fi
+  ways6_rtl+=("$file")
+done
+rtl=("${ways6_rtl[@]}")
 build_bench "$build_ways6" +define+LSU_DIR_WAYS=6
 built=$(date +%s.%N)
 echo "build: done in $(printf '%.1f' "$(echo "$built - $start" | bc)") s"
