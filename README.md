@@ -41,8 +41,10 @@ judges the sample that the sign-off command draws; two mutants survive that
 no interface-legal stimulus tells apart; the queue's bound on dropped
 reports is checked by the protocol model for small sizes only (see the
 record). CI (`.ci/run`) passed on clean clones of db75c47, fabffa3 and
-2bb915a (10 passed, 0 failed each), with an empty HOME; the commits after
-2bb915a change the layout picture and the run record only.
+2bb915a (10 passed, 0 failed each), with an empty HOME. After 2bb915a,
+049a3d6 rewrites one step of `tb/run.sh` (all its runs pass in the working
+checkout), and the other commits change the layout picture, the run record
+and this file only.
 
 ## Releases
 
