@@ -126,10 +126,10 @@ The runs
        ``make -C model faults`` ran inside ``make signoff`` above
    * - ``bash tb/run.sh`` in the working checkout
      - db75c47, and again with the 6-way file list built by a plain loop
-       (the commit after adaa6e9)
+       (049a3d6)
      - 17 runs of the 8-way build and 3 of the 6-way build pass, each time
    * - CI (``.ci/run``), clean clones, empty HOME
-     - db75c47, fabffa3, 2bb915a
+     - db75c47, fabffa3, 2bb915a, 0c5573a
      - 10 passed, 0 failed each
 
 Figures

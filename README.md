@@ -40,11 +40,9 @@ views and stated power; the kit has no antenna rules and no LVS deck; DRC
 judges the sample that the sign-off command draws; two mutants survive that
 no interface-legal stimulus tells apart; the queue's bound on dropped
 reports is checked by the protocol model for small sizes only (see the
-record). CI (`.ci/run`) passed on clean clones of db75c47, fabffa3 and
-2bb915a (10 passed, 0 failed each), with an empty HOME. After 2bb915a,
-049a3d6 rewrites one step of `tb/run.sh` (all its runs pass in the working
-checkout), and the other commits change the layout picture, the run record
-and this file only.
+record). CI (`.ci/run`) passed on clean clones of db75c47, fabffa3, 2bb915a
+and 0c5573a (10 passed, 0 failed each), with an empty HOME; the commit
+after 0c5573a changes this file and the run record only.
 
 ## Releases
 
