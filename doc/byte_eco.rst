@@ -154,8 +154,17 @@ corner spacing of M2 and M3 (20 nm) to the special shapes, so the check
 finds patches that meet a kept wire corner to corner. The stage stretches
 each such patch across the short side of its marker, so that the patch
 faces the neighbour at the line spacing of 18 nm, and checks again, for at
-most four rounds. Where a marker meets a via's landing and no patch, a patch
-over the landing is added first and stretched the same way. It then checks that every changed net carries the wires
+most ten rounds. Where a marker meets a via's landing and no patch, a patch
+over the landing is added first and stretched the same way. A marker that
+a stretch does not clear (it meets a marker that was stretched in the round
+before), or a marker of another type, is routed round instead: the routing
+session runs again, for at most three routings in all, with a routing
+obstruction on the marker's layer over the marker's box grown by one M3
+pitch (36 nm) on every side. That margin is wider than the corner spacing
+(20 nm), the end-of-line keepout (25 nm) and the end-to-end spacing
+(31 nm) of M2 and M3, so the changed net's new shapes stay clear of the kept
+corner. The obstructions exist only in the routing session, and the rounds
+go on with the new routing. It then checks that every changed net carries the wires
 that were copied in and every other net its start wires, and that no cell
 changed master, place or orientation, and writes ``6_final.odb``, ``.v``,
 ``.def`` and ``.spef``.
@@ -193,7 +202,8 @@ Files
      - The rewiring, the copy of the new wires, the rule check and the
        patch repair, the comparisons and the reports (OpenROAD).
    * - ``flow/byte_eco_route.tcl``
-     - The routing session that holds every other net.
+     - The routing session that holds every other net, with the
+       obstructions that earlier rounds wrote.
    * - ``flow/byte_eco_check.tcl``
      - The rule check of one round.
    * - ``flow/def_nets.py``

@@ -401,15 +401,33 @@ proc encode {net tokens} {
 # such patch across the short side of its marker, so that it faces the neighbour at line spacing,
 # until the check is clean. A marker at a via's landing, with no patch there, gets a patch over the
 # landing that is stretched the same way.
-if {[catch {exec openroad -exit -no_init -threads $threads $flow_dir/byte_eco_route.tcl \
-    > $build_dir/logs/byte_eco_route.log 2>@1}]} {
-  fail "the routing session failed, see logs/byte_eco_route.log"
-}
-if {[catch {exec python3 $flow_dir/def_nets.py routing $build_dir/eco_routed.def $build_dir/eco_nets.txt \
-    $build_dir/eco_routing.txt} message]} {
-  fail $message
-}
+# A marker that a stretch does not clear (it meets a marker stretched in the round before), or one of
+# another type, sends the changed nets round that place: the routing session runs again with a
+# routing obstruction on the marker's layer over the marker's box, grown on every side by one M3
+# pitch (36 nm), which is wider than the corner spacing (20 nm), the end-of-line keepout (25 nm) and
+# the end-to-end spacing (31 nm) of M2 and M3. The obstructions exist in the routing session only.
 set dbu [$block getDbUnitsPerMicron]
+set obstruction_margin [expr {round(0.036 * $dbu)}]
+set max_routings 3
+set max_rounds 10
+file delete -force $build_dir/eco_obstructions.txt
+
+proc route_changed {routing} {
+  global threads flow_dir build_dir
+  file delete -force $build_dir/eco_routed.def
+  if {[catch {exec openroad -exit -no_init -threads $threads $flow_dir/byte_eco_route.tcl \
+      > $build_dir/logs/byte_eco_route_$routing.log 2>@1}]} {
+    fail "the routing session failed, see logs/byte_eco_route_$routing.log"
+  }
+  if {[catch {exec python3 $flow_dir/def_nets.py routing $build_dir/eco_routed.def $build_dir/eco_nets.txt \
+      $build_dir/eco_routing.txt} message]} {
+    fail $message
+  }
+  progress "routing $routing: $message, log logs/byte_eco_route_$routing.log"
+}
+
+set routing 1
+route_changed $routing
 
 # List each via's metal shapes, for patches over a via landing
 set handle [open $build_dir/eco_vias.txt w]
@@ -423,6 +441,7 @@ foreach via [[ord::get_db_tech] getVias] {
 }
 close $handle
 
+set stretched {}
 for {set round 1} {1} {incr round} {
   foreach net $changed_nets {
     if {[$net getWire] ne "NULL"} {
@@ -466,7 +485,8 @@ for {set round 1} {1} {incr round} {
       {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
       if {$name in $changed_names} {
-        lappend markers [list $name $type $sources $layer $x1 $y1 $x2 $y2]
+        lappend markers [list $name $type $sources $layer \
+          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
         break
       }
     }
@@ -482,21 +502,57 @@ for {set round 1} {1} {incr round} {
   if {[llength $markers] == 0} {
     break
   }
-  if {$round == 4} {
+  if {$round == $max_rounds} {
     fail "rule markers on changed nets are left after $round rounds, see $check_file"
+  }
+
+  # Sort the markers into those to stretch and those to route round
+  set to_stretch {}
+  set to_avoid {}
+  foreach marker $markers {
+    lassign $marker name type sources layer x1 y1 x2 y2
+    set left [expr {$type ne "Corner Spacing"}]
+    foreach old $stretched {
+      lassign $old old_name - - old_layer old_x1 old_y1 old_x2 old_y2
+      if {$old_name eq $name && $old_layer eq $layer &&
+          $x1 <= $old_x2 && $x2 >= $old_x1 && $y1 <= $old_y2 && $y2 >= $old_y1} {
+        set left 1
+      }
+    }
+    progress "round $round: $type on $layer at $x1 $y1 $x2 $y2, $sources[expr {$left ? ", not cleared by a stretch" : ""}]"
+    if {$left} {
+      lappend to_avoid $marker
+    } else {
+      lappend to_stretch $marker
+    }
+  }
+
+  # Route again round the markers that a stretch does not clear
+  if {[llength $to_avoid] > 0} {
+    if {$routing == $max_routings} {
+      fail "rule markers that a stretch does not clear are left after $routing routings, see $check_file"
+    }
+    set handle [open $build_dir/eco_obstructions.txt a]
+    foreach marker $to_avoid {
+      lassign $marker name type sources layer x1 y1 x2 y2
+      set obstruction [list $layer [expr {$x1 - $obstruction_margin}] [expr {$y1 - $obstruction_margin}] \
+        [expr {$x2 + $obstruction_margin}] [expr {$y2 + $obstruction_margin}]]
+      puts $handle [join $obstruction " "]
+      progress "round $round: obstruction on [join $obstruction { }] for the next routing"
+    }
+    close $handle
+    incr routing
+    route_changed $routing
+    set stretched {}
+    continue
   }
 
   # Stretch the patch at each marker
   set handle [open $build_dir/eco_markers.txt w]
-  foreach marker $markers {
-    lassign $marker name type sources layer x1 y1 x2 y2
-    progress "round $round: $type on $layer, $sources"
-    if {$type ne "Corner Spacing"} {
-      fail "$type on $layer between $sources, which the stage does not repair"
-    }
+  foreach marker $to_stretch {
     # Write plain words, since a Tcl list would brace a name with escaped brackets
-    puts $handle [join [list $name $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]] " "]
+    lassign $marker name type sources layer x1 y1 x2 y2
+    puts $handle [join [list $name $layer $x1 $y1 $x2 $y2] " "]
   }
   close $handle
   if {[catch {exec python3 $flow_dir/def_nets.py widen $build_dir/eco_routing.txt $build_dir/eco_markers.txt \
@@ -507,6 +563,7 @@ for {set round 1} {1} {incr round} {
     progress "round $round: $line"
   }
   file rename -force $build_dir/eco_routing_widened.txt $build_dir/eco_routing.txt
+  set stretched $to_stretch
 }
 progress "copied the routing of [llength $changed_nets] nets"
 

@@ -125,6 +125,34 @@ foreach name $changed_names {
   }
 }
 
+# Keep the changed nets away from the rule markers that patch stretching left
+# Each line of eco_obstructions.txt, which the stage writes, is one routing obstruction: layer x1 y1
+# x2 y2 in database units. The obstructions exist in this session only.
+set obstruction_file $build_dir/eco_obstructions.txt
+if {[file exists $obstruction_file]} {
+  set handle [open $obstruction_file]
+  set obstructions 0
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(M\d+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} [string trim $line] -> layer_name x1 y1 x2 y2]} {
+      progress "ERROR unparsed line in eco_obstructions.txt: $line"
+      exit 1
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      progress "ERROR eco_obstructions.txt names the unknown layer $layer_name"
+      exit 1
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    progress "obstruction on $layer_name at $x1 $y1 $x2 $y2"
+    incr obstructions
+  }
+  close $handle
+  progress "$obstructions routing obstructions"
+}
+
 # Route the changed nets
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
