@@ -258,17 +258,16 @@ to ``build/lsu_byte_eco``.
 Results
 =======
 
-On the layout of the current RTL (the ``make signoff`` of commit fabffa3,
-run record *Rebuild with dropped marks by operation id*) the stage stops
-with one M3 corner spacing marker left at a via landing of a rewired net,
-which stretching its patch does not clear, so this level is not signed off
-at the current RTL. The figures below are of release 1.3's layout: the
-``make signoff`` of commit 9150133 stopped in this level's stage, and the
-level's targets of ``make signoff``, run again in the same build folder with
-the stage of commit 0403932, gave ``SIGNOFF PASS lsu_byte_eco`` (the run
-record *Rebuild with dropped marks in the error queue*). On earlier
-layouts the same change is in the run records *Release 1.1* and *Rebuild
-with the corrected queue and register-port handshake*.
+On the layout of the current RTL, the ``make signoff`` run of the run
+record *Byte sign ECO routed round a kept corner* gave ``SIGNOFF PASS
+lsu_byte_eco`` and passed the level's own checks. Its stage routed the
+changed nets twice: one corner spacing marker at a via landing of
+``_21124_`` was not cleared by a stretch, and the second routing kept the
+changed nets out of an obstruction around it. The figures below come from
+that run; the stage's report (``reports/byte_eco.rpt``) gives the changed
+paths. On earlier layouts the same change is in the run records *Release
+1.1*, *Rebuild with the corrected queue and register-port handshake* and
+*Rebuild with dropped marks in the error queue*.
 
 .. list-table::
    :header-rows: 1
@@ -277,22 +276,24 @@ with the corrected queue and register-port handshake*.
    * - Item
      - Result
    * - Cells rewired
-     - 14 (0.030%), 0 added, removed, moved or resized
+     - 14 (0.031%), 0 added, removed, moved or resized
    * - Nets routed again
      - 22, every other net's routing unchanged
    * - Layers changed
-     - M1 to M7, V1 to V6
+     - M1 to M6, V1 to V5
    * - Sign path, setup at SS
-     - +65.9 ps (pipe 0), +109.4 ps (pipe 1), from +176.6 and +233.0 ps
+     - +89.9 ps (pipe 0), +129.0 ps (pipe 1), from +177.7 and +219.2 ps
    * - Extend flag, setup at SS
-     - +801.1 ps (pipe 0), +777.3 ps (pipe 1)
+     - +779.6 ps (pipe 0), +664.2 ps (pipe 1)
    * - Hold of the changed paths at FF
-     - +73.2 ps at least
+     - +67.2 ps at least
    * - Worst slack of the design
-     - setup at SS +17.1 ps, hold at FF +12.7 ps (sign-off)
+     - setup at SS +11.2 ps, hold at FF +15.6 ps (sign-off)
    * - Register comparison
      - equal to the synthesized patched netlist
    * - Testbench
-     - 15 of 15 runs pass on the patched RTL; 11 of 15 fail on the RTL of
-       ``lsu_eco``, ``byte_sign`` among them (``ecc``, ``report_starve``
-       and both ``report_phases`` runs pass)
+     - 18 runs of the 8-way build and 3 of the 6-way build pass on the
+       patched RTL; 11 of the 18 fail on the RTL of ``lsu_eco``,
+       ``byte_sign`` among them (``ecc``, ``report_starve``, both
+       ``report_phases`` runs, both ``report_slow`` runs and
+       ``report_handover`` pass, as do the 3 runs of the 6-way build)

@@ -310,3 +310,23 @@ hold repair and is not a target at that stage.
      - 0 router, 0 judged (deck, sampled)
      - 45,148 lsu, 45,168 lsu_eco
      - 7,160 lsu, 7,162 lsu_eco
+   * - Byte sign ECO routed round a kept corner: make signoff with the stage scripts of the commit named, lsu build from make gds of f777d80 (runs/021)
+     - 9ef72a3
+     - GDS of the three levels, own checks at each, SIGNOFF PASS for lsu (28 checks), lsu_eco (29) and lsu_byte_eco (29), goals judged
+     - +10.8 lsu, +11.2 lsu_eco and lsu_byte_eco (sign-off)
+     - 0
+     - +15.8 lsu, +15.6 lsu_eco and lsu_byte_eco at FF, both modes (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 45,148 lsu, 45,168 lsu_eco and lsu_byte_eco
+     - 7,160 lsu, 7,162 lsu_eco and lsu_byte_eco
+   * - signoff run --release on the databases of the row above (runs/021)
+     - 9ef72a3
+     - SIGNOFF PASS for lsu (29 checks), lsu_eco (30) and lsu_byte_eco (30) with --release, nothing open
+     - +10.8 lsu, +11.2 lsu_eco and lsu_byte_eco (sign-off)
+     - 0
+     - +15.8 lsu, +15.6 lsu_eco and lsu_byte_eco at FF (sign-off)
+     - 0
+     - 0 router, 0 judged (deck, sampled)
+     - 45,148 lsu, 45,168 lsu_eco and lsu_byte_eco
+     - 7,160 lsu, 7,162 lsu_eco and lsu_byte_eco

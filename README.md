@@ -15,40 +15,37 @@ in ASAP7 at 900 MHz with 16 SRAM macros (8 x fakeram7_128x64 for the TLBs,
 
 ## Status
 
-Two of the three levels are signed off at the current RTL: the block
-`lsu` and its extension parity ECO `lsu_eco`. The third, the metal-only
-byte sign-extension ECO `lsu_byte_eco` on top of them, is open. The levels
-were laid out anew after the error queue's dropped marks were
-changed to one mark per operation id, shared by both pipes, with the last
-free entry kept for an operation whose mark is older. `make gds` of commit
-bb9f0d4 filled an empty build folder in a clone beside the checkout, and
-`make signoff` of commit fabffa3 in the same folder (the commits between
-change no input of a layout stage) gave **`SIGNOFF PASS lsu`** (28 checks)
-and **`SIGNOFF PASS lsu_eco`** (29), with the project's own checks and
-their planted faults passing at both levels, and `signoff run ...
---release` then gave **`SIGNOFF PASS`** at both (29 and 30 checks). The
-byte sign ECO stage stopped on the new layout at one M3 corner spacing
-marker between a via landing of a rewired net and a kept wire, which its
-patch stretching does not clear, so `lsu_byte_eco` has no database at this
-RTL and is not signed off; its last sign-off is release 1.3's. The record
-[Rebuild with dropped marks by operation id](runs/020_queue_by_id.rst)
-gives these runs, and every figure below comes from them unless its row
-names another run.
+All three levels are signed off at the current RTL: the block `lsu`, its
+extension parity ECO `lsu_eco`, and the metal-only byte sign-extension ECO
+`lsu_byte_eco` on top of them. `make gds` of commit f777d80 filled an
+empty build folder, and `make signoff` with the byte sign ECO stage
+scripts of commit 9ef72a3 (that commit changes only those scripts and the
+ECO's document) ran in a clone with that `lsu` build. It exited 0 with
+**`SIGNOFF PASS lsu`** (28 checks), **`SIGNOFF PASS lsu_eco`** (29) and
+**`SIGNOFF PASS lsu_byte_eco`** (29), and the project's own checks and
+their planted faults passing at all three levels. `signoff run ...
+--release` then gave **`SIGNOFF PASS`** at all three (29, 30 and 30
+checks). The `lsu` and `lsu_eco` layouts equal those of the run record
+[Rebuild with dropped marks by operation id](runs/020_queue_by_id.rst);
+the record [Byte sign ECO routed round a kept corner](runs/021_byte_eco_reroute.rst)
+gives these runs. Every figure below comes from them unless its row names
+another run.
 Open: nothing in `signoff/pending`. Estimates and limits of what was
 checked: SRAM paths, power and IR drop rest on the macros' typical-only
 views and stated power; the kit has no antenna rules and no LVS deck; DRC
 judges the sample that the sign-off command draws; two mutants survive that
 no interface-legal stimulus tells apart; the queue's bound on dropped
 reports is checked by the protocol model for small sizes only (see the
-record). CI (`.ci/run`) passed on clean clones of db75c47, fabffa3, 2bb915a
-and 0c5573a (10 passed, 0 failed each), with an empty HOME; the commit
-after 0c5573a changes this file and the run record only.
+run record *Rebuild with dropped marks by operation id*). CI (`.ci/run`)
+passed on a clean clone of 9ef72a3 (10 passed, 0 failed), with an empty
+HOME.
 
 ## Releases
 
-No release is named at the current RTL, because `lsu_byte_eco`, whose
-layout gives the masks, is open (see Status). Both ECOs' scripts and
-patches are still needed on the new layout, and none is left unused.
+No release is named at the current RTL. Its three levels pass the release
+bars (see Status), but the hand-off views were not written again and the
+[hand-off note](doc/handoff.rst) is still release 1.3's. Both ECOs' scripts
+and patches are needed on the current layout, and none is left unused.
 
 Release 1.3 is commit 15e2e5b
 ([Rebuild with dropped marks in the error queue](runs/019_queue_marks.rst)),
@@ -66,8 +63,8 @@ are named by commit, not by tag.
 | Target | Limit | Measured |
 |---|---|---|
 | Core clock `clk` | 1,111 ps at SS, 33 ps setup and 8 ps hold uncertainty, 5% derate | func: +10.8 ps setup at SS, +15.8 ps hold at FF; shift: +5.30 ns setup, +15.8 ps hold (`lsu`) |
-| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +15.8 ps (`lsu`), +15.6 ps (`lsu_eco`); `lsu_byte_eco` open |
-| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,594.5 ps setup at SS, +18.4 ps hold at FF (path tables of the `lsu` sign-off database, see the record); crossings bounded to 1,111 ps pass the sign-off slack check |
+| Hold margin for chip-level timing | 10 ps in every mode and corner (sign-off goal) | +15.8 ps (`lsu`), +15.6 ps (`lsu_eco` and `lsu_byte_eco`) |
+| Register-port clock `rp_clk` | 5,000 ps, asynchronous to `clk` | +2,594.5 ps setup at SS, +18.4 ps hold at FF (path tables of the `lsu` sign-off database, run record *Rebuild with dropped marks by operation id*); crossings bounded to 1,111 ps pass the sign-off slack check |
 | Throughput | 2.0 operations per cycle | 2.000 |
 | Load latency | 6 cycles at most | 6 |
 | Clock insertion | 350 ps at SS, every sink (target 300) | 292.4 ps (extracted) |
@@ -86,7 +83,7 @@ are named by commit, not by tag.
 | Line and branch coverage | 90% | 100% lines, 98.7% branches |
 | Mutants | 26 of 30 and 14 of 20 control | 29 of 30 and 19 of 20 |
 | ECO | under 1% of instances; pins, outline and macros kept | 0.089% (20 added, 14 rewired), 51 rerouted nets; frozen check passed; clock insertion 292.7 ps, skew 58.2 ps |
-| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | open at the current RTL: the stage rewired 14 cells and 22 nets, and one M3 corner spacing marker at a via landing of net `_21124_` is left after 4 rounds; signed off on release 1.3's layout (0.030%, 22 nets) |
+| Byte sign ECO (`lsu_byte_eco`) | metal only: no cell added, moved or resized, under 1% of instances changed, supply layers kept | 14 cells rewired (0.031%), 0 added, moved or resized, 22 nets routed again on M1 to M6; frozen check passed (base layers, V7 to M9, clock tree); sign path +89.9 / +129.0 ps setup at SS |
 
 ## Running
 
@@ -111,9 +108,9 @@ testbench on a copy with both ECOs' patches (`make byte-eco-bench`).
 `make bench` runs the testbench alone.
 
 `make signoff` (outside CI, about two and a half hours at eight threads:
-`make gds` of bb9f0d4 took 56 min from an empty build folder, and the rest
-of `make signoff` of fabffa3 96 min on eight cores up to its failed byte
-sign ECO stage) builds the design to GDS (synthesis, floorplan,
+`make gds` of f777d80 took 36 min from an empty build folder on eight
+cores, and the rest of `make signoff` with the scripts of 9ef72a3 97 min on
+seven) builds the design to GDS (synthesis, floorplan,
 placement, clock tree, routing, finish with the hold repair on the routed
 database and the Vt swap, GDS stream), runs the project's own checks on the
 final layout and their planted faults, then `signoff run signoff/lsu.toml
