@@ -69,9 +69,9 @@ The runs
      - 9ef72a3 (scripts)
      - ``SIGNOFF PASS lsu`` (29 checks), ``SIGNOFF PASS lsu_eco`` (30) and
        ``SIGNOFF PASS lsu_byte_eco`` (30), nothing open
-   * - CI (``.ci/run``), clean clone, empty HOME, cores 0 to 7
-     - 9ef72a3
-     - 10 passed, 0 failed
+   * - CI (``.ci/run``), clean clones, empty HOME, cores 0 to 7
+     - 9ef72a3, 1246a99
+     - 10 passed, 0 failed each
 
 Figures
 -------

@@ -37,8 +37,9 @@ judges the sample that the sign-off command draws; two mutants survive that
 no interface-legal stimulus tells apart; the queue's bound on dropped
 reports is checked by the protocol model for small sizes only (see the
 run record *Rebuild with dropped marks by operation id*). CI (`.ci/run`)
-passed on a clean clone of 9ef72a3 (10 passed, 0 failed), with an empty
-HOME.
+passed on clean clones of 9ef72a3 and 1246a99 (10 passed, 0 failed each),
+with an empty HOME; the commit after 1246a99 changes this file and the run
+record only.
 
 ## Releases
 
