@@ -8,9 +8,12 @@ of another type, now gets a routing obstruction on its layer over its box
 grown by one M3 pitch, and the changed nets are routed again
 (*Byte sign-extension ECO*, section Layout change). Commit 9ef72a3 holds the
 change to ``flow/byte_eco.tcl`` and ``flow/byte_eco_route.tcl``; no RTL,
-constraint or other flow script changed, so the ``lsu`` and ``lsu_eco``
-layouts are those of the run record *Rebuild with dropped marks by
-operation id* (the ``lsu`` DEF has the same SHA-256, 201d2a7c1b19f763...).
+constraint or other flow script changed. The ``lsu`` layout is that of the
+run record *Rebuild with dropped marks by operation id* (its DEF has the
+same SHA-256, beginning 201d2a7c1b19f763). That record gave no fingerprint
+of the ``lsu_eco`` DEF; its sign-off figures here equal that record's, and
+the ``lsu_eco`` DEF came out the same in the working checkout and the clone
+below (SHA-256 beginning 2aa5818f723c8298).
 
 The stage on the current layout
 -------------------------------

@@ -25,9 +25,10 @@ ECO's document) ran in a clone with that `lsu` build. It exited 0 with
 **`SIGNOFF PASS lsu_byte_eco`** (29), and the project's own checks and
 their planted faults passing at all three levels. `signoff run ...
 --release` then gave **`SIGNOFF PASS`** at all three (29, 30 and 30
-checks). The `lsu` and `lsu_eco` layouts equal those of the run record
-[Rebuild with dropped marks by operation id](runs/020_queue_by_id.rst);
-the record [Byte sign ECO routed round a kept corner](runs/021_byte_eco_reroute.rst)
+checks). The `lsu` layout equals that of the run record
+[Rebuild with dropped marks by operation id](runs/020_queue_by_id.rst)
+(same DEF SHA-256), and the `lsu_eco` sign-off figures equal that
+record's (its DEF was not fingerprinted then). The record [Byte sign ECO routed round a kept corner](runs/021_byte_eco_reroute.rst)
 gives these runs. Every figure below comes from them unless its row names
 another run.
 Open: nothing in `signoff/pending`. Estimates and limits of what was
