@@ -39,7 +39,7 @@ no interface-legal stimulus tells apart; the queue's bound on dropped
 reports is checked by the protocol model for small sizes only (see the
 run record *Rebuild with dropped marks by operation id*). CI (`.ci/run`)
 passed on clean clones of 9ef72a3 and 1246a99 (10 passed, 0 failed each),
-with an empty HOME; the commit after 1246a99 changes this file and the run
+with an empty HOME; the commits after 1246a99 change this file and the run
 record only.
 
 ## Releases
